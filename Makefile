@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile  build, test and sign-off of the sort-and-seal sender
+# ============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 8
+SIGNOFF ?= signoff
+
+.PHONY: all model lint bench ci early check-floorplan signoff clean
+
+all: bench
+
+# ----------------------------------------------------------------------------
+# Reference and queue model (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	python3 model/ses_model.py
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+
+TOP_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/ses_top.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module ses_top $(TOP_FILES) \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+# Lock, design rules and the bench at both levels
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	$(SIGNOFF) run signoff/ses_slice.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff/bench_ses_slice
+	$(SIGNOFF) run signoff/ses_top.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff/bench_ses_top
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+-include flow/slice.mk
+-include flow/top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench ci-slice early check-floorplan
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,351 @@
+=====================================
+Sort-and-seal sender: interface
+=====================================
+
+The sender ``ses_top`` takes row tags on a four-lane ingest port, routes each tag
+by the CRC-32 of its key to one of 64 destinations, and sends each destination's
+tags as sorted runs of up to 128 tags on a credit link. A tag is a 32-bit key and
+a 32-bit row handle. This document defines what is seen at the ports and
+registers of ``ses_top`` and at the ports of the hardened slice ``ses_slice``.
+
+1 Clocks and resets
+===================
+
+The three clocks are asynchronous to each other. They are listed below.
+
+=========  ========  ==========  ===================================
+Clock      Port      Period      Domain
+=========  ========  ==========  ===================================
+clk        clk       0.909 ns    ingest, slices, egress, BIST
+hclk       hclk      2.0 ns      AHB-Lite registers
+tck        tap_tck   20 ns       TAP, MBIST control and status
+=========  ========  ==========  ===================================
+
+Each domain has its own reset, asserted low. Their behaviour is given in the
+table below.
+
+==========  ======================================================================
+Reset       Behaviour
+==========  ======================================================================
+rst_n       Both edges are synchronized to ``clk`` by two flip-flops, so the core
+            enters and leaves reset on the second ``clk`` edge after the port
+            changes. ``clk`` must run while ``rst_n`` is low.
+hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
+            specifies. The AHB registers take it directly as a synchronous reset.
+tap_trst_n  Resets the TAP controller, its instruction register and the
+            MBIST_CTRL register at once, without a ``tap_tck`` edge.
+==========  ======================================================================
+
+A reset of one domain alone clears only that domain. What the other domains see
+is given in section 7.
+
+2 Ports
+=======
+
+The ports of ``ses_top`` are listed below. Lane ``i`` of a beat holds bits
+``[32i+31:32i]`` of the key and handle buses.
+
+=================  =====  =====  ===============================================
+Port               Dir    Width  Description
+=================  =====  =====  ===============================================
+clk                in     1      core clock
+rst_n              in     1      core reset, low active
+hclk               in     1      AHB-Lite clock
+hresetn            in     1      AHB-Lite reset, low active
+ingest_valid       in     1      ingest beat valid
+ingest_ready       out    1      ingest beat taken when valid and ready
+ingest_lanes       in     4      lanes that hold a tag, any subset
+ingest_key         in     128    four keys
+ingest_handle      in     128    four row handles
+egress_valid       out    1      egress beat valid
+egress_dest        out    6      destination of the beat's run
+egress_lanes       out    4      lanes that hold a tag, contiguous from lane 0
+egress_first       out    1      first beat of a run
+egress_last        out    1      last beat of a run
+egress_key         out    128    four keys
+egress_handle      out    128    four row handles
+egress_link_up     out    1      link state, low while the core is in reset
+egress_credit      in     1      one pulse returns one beat of buffer
+ahb_hsel           in     1      AHB-Lite slave select
+ahb_haddr          in     12     byte address
+ahb_htrans         in     2      transfer type
+ahb_hwrite         in     1      write
+ahb_hsize          in     3      transfer size
+ahb_hready         in     1      bus ready
+ahb_hwdata         in     32     write data
+ahb_hrdata         out    32     read data
+ahb_hreadyout      out    1      always high: every transfer has no wait state
+ahb_hresp          out    1      always low (OKAY)
+tap_tck            in     1      test clock
+tap_tms            in     1      test mode select
+tap_tdi            in     1      test data in
+tap_tdo            out    1      test data out, changes on the falling edge of tap_tck
+tap_trst_n         in     1      test reset, low active
+test_mode          in     1      scan test mode, static
+scan_en            in     1      scan shift enable
+scan_in            in     8      scan chain inputs
+scan_out           out    8      scan chain outputs
+=================  =====  =====  ===============================================
+
+In functional use ``test_mode`` and ``scan_en`` are held low.
+
+3 Ingest
+========
+
+A beat is taken at a ``clk`` edge at which ``ingest_valid`` and ``ingest_ready``
+are both high. While ``ingest_valid`` is high and ``ingest_ready`` is low, the
+source holds the beat. The lanes set in ``ingest_lanes`` each carry one tag; a
+beat with no lane set is taken and carries nothing.
+
+The destination of a tag is bits [5:0] of the CRC-32 of its key. The CRC is the
+IEEE 802.3 one (polynomial 0x04C11DB7, reflected, initial value and final XOR
+0xFFFFFFFF) over the four key bytes, least significant byte first. Destination
+``d`` is served by slice ``d div 8``. The CRC of the ASCII string "123456789" is
+0xCBF43926.
+
+``ingest_ready`` is low while any of the following holds: the core is in reset,
+CTRL.ENABLE is low (as seen in the ``clk`` domain), MBIST_CTRL.SELECT is high (as
+seen in the ``clk`` domain), a flush marker is being inserted, or the input
+buffer is full. ``ingest_ready`` does not depend combinationally on
+``ingest_valid``.
+
+4 Egress
+========
+
+4.1 Runs and beats
+------------------
+
+Each destination's tags are sent as runs. A run holds 1 to 128 tags in ascending
+key order. The order of equal keys within a run is free. A run is sealed when it
+reaches 128 tags, or by a flush (section 5.3), at its current length.
+
+A run is sent as ``ceil(L/4)`` beats. Every beat of a run except the last carries
+four tags (``egress_lanes`` = 1111); the last carries the rest, in lanes from lane
+0 (0001, 0011, 0111 or 1111). ``egress_first`` marks the first beat and
+``egress_last`` the last; a run of up to four tags has both in one beat. Tags
+ascend by lane within a beat and from beat to beat. Beats of one run keep their
+order; beats of different runs may interleave. ``egress_dest`` is constant over
+a run. When ``egress_valid`` is low, the other egress outputs are don't-care.
+
+4.2 Credit link
+---------------
+
+The receiver owns a buffer of at most 64 beats. Every beat that the sender sends
+uses one credit, and one ``egress_credit`` pulse (high for one ``clk`` cycle)
+returns one credit. The rules are given in the table below.
+
+=====================================  ===============================================
+Case                                   Outcome
+=====================================  ===============================================
+``egress_link_up`` rises               the sender holds no credit; the receiver then
+                                       grants its whole buffer, at most 64 credits
+credit pulse at an edge where          counted; ``egress_valid`` can be high from the
+``egress_link_up`` is high             fourth edge after the credit was captured
+credit pulse while ``egress_link_up``  ignored
+is low
+credit that would raise the count      dropped, and STATUS.CREDIT_ERROR is set
+above 64
+core reset                             ``egress_link_up`` falls at the second ``clk``
+                                       edge after ``rst_n`` falls; every credit and
+                                       any run left open are lost, and the receiver
+                                       discards that run
+=====================================  ===============================================
+
+``egress_link_up`` is low while the core is in reset and rises at the first
+``clk`` edge after the core leaves reset. A credit pulse in the first cycle in
+which ``egress_link_up`` is high is counted.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+The AHB-Lite slave answers every transfer with no wait state and an OKAY
+response. Registers are 32 bits wide at word addresses. Only word transfers
+(``ahb_hsize`` = 010) write; other sizes are ignored by writes and return the
+whole word on reads. Unmapped addresses read as zero and ignore writes. A
+transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+high. ``ahb_hreadyout`` stays high during ``hresetn``, and a transfer whose
+address phase is in the first ``hclk`` cycle after ``hresetn`` rises is taken.
+
+5.2 Map
+-------
+
+The registers are listed below. Values that the ``clk`` domain produces are
+copied to the ``hclk`` domain continuously; each value read was sampled in the
+``clk`` domain at most 32 ``hclk`` cycles before the read. While the core is in
+reset, those registers read as zero.
+
+======  ==============  ======  =======  ===========================================
+Offset  Name            Access  Reset    Description
+======  ==============  ======  =======  ===========================================
+0x000   ID              RO      0x5E500100  block identifier and version
+0x004   CTRL            RW      0        bit 0 ENABLE; bit 1 FLUSH (write 1 to
+                                         request a flush, reads as 0)
+0x008   STATUS          RO      0        bit 0 CORE_READY, bit 1 LINK_UP,
+                                         bit 2 FLUSH_PENDING, bit 3 BUSY,
+                                         bit 4 CREDIT_ERROR
+0x010   TAGS_IN         RO      0        tags taken at ingest, wraps at 2^32
+0x014   TAGS_OUT        RO      0        tags sent at egress, wraps at 2^32
+0x018   RUNS_OUT        RO      0        runs sent (beats with egress_last)
+0x020   SEAL_MAX        RO      0        bits [11:0]: largest seal time of any
+                                         run of any slice, in clk cycles,
+                                         saturating at 4095
+0x024   SEAL_WAIT_MAX   RO      0        bits [11:0]: largest wait of a sealed run
+                                         for its slice's merger, saturating
+======  ==============  ======  =======  ===========================================
+
+STATUS bits are defined below.
+
+=============  ===================================================================
+Bit            Meaning
+=============  ===================================================================
+CORE_READY     the core is out of reset, as seen in the hclk domain
+LINK_UP        egress_link_up, as seen in the hclk domain
+FLUSH_PENDING  a flush was requested and its marker is not yet inserted at ingest
+BUSY           a tag taken at ingest has not yet left at egress
+CREDIT_ERROR   a credit above 64 was dropped; cleared by core reset
+=============  ===================================================================
+
+5.3 Flush
+---------
+
+Writing 1 to CTRL.FLUSH requests a flush. The request crosses to the ``clk``
+domain, where a flush marker is inserted into the ingest stream between two
+taken beats (``ingest_ready`` is low in the cycle it takes). The flush covers
+every tag taken before the marker: once those tags are collected, each
+destination's open run is sealed at its current length (1 to 127 tags) and sent.
+A destination with no open tags sends nothing. Tags taken after the marker go
+into new runs. FLUSH_PENDING is high from the write until the marker is inserted.
+A flush requested while one is pending is merged with it. A flush is carried out
+whether CTRL.ENABLE is high or low.
+
+Seal time is counted from the cycle in which a slice's merger takes a run to the
+cycle in which the run's last tag leaves the slice, less the cycles in which the
+slice held a beat of the run and had no egress credit. The wait is counted from
+the cycle in which the run is sealed to the cycle in which the merger takes it.
+
+5.4 Enable
+----------
+
+CTRL.ENABLE is synchronized to the ``clk`` domain. While it is low,
+``ingest_ready`` is low and no slice starts merging a new run. A run already in
+merge is finished and sent. Sealed runs wait until ENABLE is high again.
+
+6 TAP and MBIST
+===============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The instructions
+are given below; every other code selects BYPASS. The instruction register
+captures 0001 in Capture-IR. After Test-Logic-Reset the instruction is IDCODE.
+
+======  ============  =====  ======================================================
+Code    Instruction   Bits   Data register
+======  ============  =====  ======================================================
+0001    IDCODE        32     0x15E50001
+1000    MBIST_CTRL    2      bit 0 SELECT, bit 1 START
+1001    MBIST_STATUS  50     bit 0 DONE, bit 1 FAIL, bit 2+6s+b fail of bank b
+                             of slice s
+1111    BYPASS        1      captures 0
+======  ============  =====  ======================================================
+
+Data registers shift least significant bit first. ``tap_tdo`` changes on the
+falling edge of ``tap_tck`` and is low outside the Shift-IR and Shift-DR states.
+MBIST_CTRL loads in Update-DR and captures its own value in Capture-DR.
+MBIST_STATUS is captured in Capture-DR.
+
+While SELECT is high, the BIST controllers drive all 48 banks, ingest stops, and
+every stored tag is lost. A rising edge of START while SELECT is high runs March
+C- on all 48 banks at once, with two data backgrounds (all zeros and
+0x5555555555555555). DONE rises when every bank has finished, and FAIL is high if
+any bank read a wrong value. DONE and the fail bits hold until the next start
+or a core reset. BIST may be started during traffic; the core must be reset
+before functional use afterwards.
+
+7 Cases where requests meet
+===========================
+
+The outcome of each case where two requests meet on one resource is given below.
+
+===============================================  ===================================
+Case                                             Outcome
+===============================================  ===================================
+tags with equal keys in one run                  all are sent; their order is free
+keys of all ones                                 sorted as the largest key
+flush while a run of the same destination is     the merge goes on; the flush seals
+being merged                                     the destination's next, open run
+flush with no open tags                          nothing is sent
+credit arriving during core reset                ignored
+first cycle after core reset                     ``ingest_ready`` can be high, and a
+                                                 credit pulse is counted
+AHB access to clk-domain registers while the     the transfer completes with OKAY;
+core is in reset                                 clk-domain values read as zero and
+                                                 CTRL is written as usual
+first AHB transfer after hresetn                 taken
+hresetn alone                                    CTRL returns to zero, so
+                                                 ``ingest_ready`` falls and no new
+                                                 merge starts; the core keeps its
+                                                 state
+rst_n alone                                      every tag in the core is lost and
+                                                 the link goes down; CTRL keeps its
+                                                 value, so ingest resumes at once
+tap_trst_n alone                                 SELECT and START clear, the banks
+                                                 return to the slices; a BIST in
+                                                 progress stops
+MBIST started during traffic                     allowed; stored tags are lost and
+                                                 the core must be reset afterwards
+flush requested during core reset                carried out after the reset, with
+                                                 no runs open, so nothing is sent
+===============================================  ===================================
+
+8 Slice ports
+=============
+
+``ses_slice`` is placed eight times. Slice ``s`` stands at row ``s div 4`` and
+column ``s mod 4`` and serves destinations ``8s`` to ``8s+7``. Every port except
+the egress feedthrough and its credits is registered inside the slice. The
+ports are listed below.
+
+====================  =====  =====  ==============================================
+Port                  Dir    Width  Description
+====================  =====  =====  ==============================================
+clk                   in     1      core clock
+rst_n                 in     1      synchronized core reset
+test_mode             in     1      scan test mode
+scan_en               in     1      scan shift enable
+scan_in               in     8      scan chain inputs
+scan_out              out    8      scan chain outputs
+slice_id              in     3      slice number s, static
+ctrl_enable           in     1      CTRL.ENABLE in the clk domain
+stat_busy             out    1      the slice holds a tag
+seal_max              out    12     largest seal time, saturating
+seal_wait_max         out    12     largest seal wait, saturating
+bist_select           in     1      BIST drives the banks
+bist_start            in     1      rising edge starts March C-
+bist_done             out    1      BIST finished
+bist_fail             out    6      one fail bit per bank
+ingest_in_valid       in     4      broadcast lane valid
+ingest_in_flush       in     1      flush marker
+ingest_in_dest        in     24     destination of each lane, 6 bits each
+ingest_in_key         in     128    keys
+ingest_in_handle      in     128    handles
+ingest_out_*          out           the broadcast, registered once, to the east
+ingest_credit_in      in     6      credits of the three slices to the east
+ingest_credit_out     out    8      own two credit bits [1:0], then
+                                    ingest_credit_in, registered once
+egress_in_valid       in     3      three streams of the slices to the west
+egress_in_first       in     3
+egress_in_last        in     3
+egress_in_lanes       in     6      two bits each, 01 or 11
+egress_in_dest        in     9      local destination, three bits each
+egress_in_key         in     192    two keys each
+egress_in_handle      in     192    two handles each
+egress_out_*          out           stream 0 own, streams 1 to 3 from egress_in
+egress_credit_in      in     4      bit 0 own stream, bits 3:1 to the west
+egress_credit_out     out    3      egress_credit_in[3:1], buffered
+====================  =====  =====  ==============================================
+
+The router at the top holds 16 credits for each slice, one for each entry of the
+slice's input queue, and sends at most two tags to one slice per cycle. A flush
+marker takes one queue entry and one credit in every slice.
