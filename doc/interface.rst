@@ -139,8 +139,8 @@ Case                                   Outcome
 =====================================  ===============================================
 ``egress_link_up`` rises               the sender holds no credit; the receiver then
                                        grants its whole buffer, at most 64 credits
-credit pulse at an edge where          counted; ``egress_valid`` can be high from the
-``egress_link_up`` is high             fourth edge after the credit was captured
+credit pulse at an edge where          counted; the beat it pays for is launched at
+``egress_link_up`` is high             most four edges after the capturing edge
 credit pulse while ``egress_link_up``  ignored
 is low
 credit that would raise the count      dropped, and STATUS.CREDIT_ERROR is set
@@ -177,24 +177,24 @@ copied to the ``hclk`` domain continuously; each value read was sampled in the
 ``clk`` domain at most 32 ``hclk`` cycles before the read. While the core is in
 reset, those registers read as zero.
 
-======  ==============  ======  =======  ===========================================
-Offset  Name            Access  Reset    Description
-======  ==============  ======  =======  ===========================================
-0x000   ID              RO      0x5E500100  block identifier and version
-0x004   CTRL            RW      0        bit 0 ENABLE; bit 1 FLUSH (write 1 to
-                                         request a flush, reads as 0)
-0x008   STATUS          RO      0        bit 0 CORE_READY, bit 1 LINK_UP,
-                                         bit 2 FLUSH_PENDING, bit 3 BUSY,
-                                         bit 4 CREDIT_ERROR
-0x010   TAGS_IN         RO      0        tags taken at ingest, wraps at 2^32
-0x014   TAGS_OUT        RO      0        tags sent at egress, wraps at 2^32
-0x018   RUNS_OUT        RO      0        runs sent (beats with egress_last)
-0x020   SEAL_MAX        RO      0        bits [11:0]: largest seal time of any
-                                         run of any slice, in clk cycles,
-                                         saturating at 4095
-0x024   SEAL_WAIT_MAX   RO      0        bits [11:0]: largest wait of a sealed run
-                                         for its slice's merger, saturating
-======  ==============  ======  =======  ===========================================
+==========  ==============  ======  ==========  ========================================
+Offset      Name            Access  Reset       Description
+==========  ==============  ======  ==========  ========================================
+0x000       ID              RO      0x5E500100  block identifier and version
+0x004       CTRL            RW      0           bit 0 ENABLE; bit 1 FLUSH (write 1 to
+                                                request a flush, reads as 0)
+0x008       STATUS          RO      0           bit 0 CORE_READY, bit 1 LINK_UP,
+                                                bit 2 FLUSH_PENDING, bit 3 BUSY,
+                                                bit 4 CREDIT_ERROR
+0x010       TAGS_IN         RO      0           tags taken at ingest, wraps at 2^32
+0x014       TAGS_OUT        RO      0           tags sent at egress, wraps at 2^32
+0x018       RUNS_OUT        RO      0           runs sent (beats with egress_last)
+0x020       SEAL_MAX        RO      0           bits [11:0]: largest seal time of any
+                                                run of any slice, in clk cycles,
+                                                saturating at 4095
+0x024       SEAL_WAIT_MAX   RO      0           bits [11:0]: largest wait of a sealed
+                                                run for its slice's merger, saturating
+==========  ==============  ======  ==========  ========================================
 
 STATUS bits are defined below.
 
@@ -218,7 +218,10 @@ every tag taken before the marker: once those tags are collected, each
 destination's open run is sealed at its current length (1 to 127 tags) and sent.
 A destination with no open tags sends nothing. Tags taken after the marker go
 into new runs. FLUSH_PENDING is high from the write until the marker is inserted.
-A flush requested while one is pending is merged with it. A flush is carried out
+A flush written while an earlier one is pending is merged with it if the
+earlier request has not yet crossed to the ``clk`` domain, and is otherwise
+carried out as a second marker after the first. Either way it covers every tag
+taken before the write. A flush is carried out
 whether CTRL.ENABLE is high or low.
 
 Seal time is counted from the cycle in which a slice's merger takes a run to the
@@ -252,7 +255,9 @@ Code    Instruction   Bits   Data register
 
 Data registers shift least significant bit first. ``tap_tdo`` changes on the
 falling edge of ``tap_tck`` and is low outside the Shift-IR and Shift-DR states.
-MBIST_CTRL loads in Update-DR and captures its own value in Capture-DR.
+MBIST_CTRL loads in Update-DR and captures its own value in Capture-DR. It is
+cleared in Test-Logic-Reset, whether that state is reached by ``tap_trst_n`` or
+by ``tap_tms``.
 MBIST_STATUS is captured in Capture-DR.
 
 While SELECT is high, the BIST controllers drive all 48 banks, ingest stops, and
@@ -297,6 +302,8 @@ MBIST started during traffic                     allowed; stored tags are lost a
                                                  the core must be reset afterwards
 flush requested during core reset                carried out after the reset, with
                                                  no runs open, so nothing is sent
+hresetn while a flush is pending                 the request is withdrawn unless its
+                                                 marker was already inserted
 ===============================================  ===================================
 
 8 Slice ports
