@@ -1,0 +1,60 @@
+// ============================================================================
+// ses_bank.sv  one SRAM bank with BIST mux and read register
+// ============================================================================
+
+module ses_bank (
+  input  logic        clk,
+  input  logic        bist_select,
+
+  // Functional port
+  input  logic        func_ce,
+  input  logic        func_we,
+  input  logic [7:0]  func_addr,
+  input  logic [63:0] func_wdata,
+
+  // BIST port
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wdata,
+
+  output logic [63:0] read_data
+);
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_rd_out;
+  logic        read_pending;
+
+  // BIST mux at the macro pins
+  assign ram_ce    = bist_select ? bist_ce    : func_ce;
+  assign ram_we    = bist_select ? bist_we    : func_we;
+  assign ram_addr  = bist_select ? bist_addr  : func_addr;
+  assign ram_wdata = bist_select ? bist_wdata : func_wdata;
+
+  // Macro
+  fakeram_256x64 u_ram (
+    .rd_out  (ram_rd_out),
+    .addr_in (ram_addr),
+    .we_in   (ram_we),
+    .wd_in   (ram_wdata),
+    .clk     (clk),
+    .ce_in   (ram_ce)
+  );
+
+  // Read data register
+  // The macro output is unknown after a cycle without a read, so the
+  // register loads only after a read and holds otherwise.
+  always_ff @(posedge clk) begin
+    read_pending <= ram_ce & ~ram_we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= ram_rd_out;
+    end
+  end
+
+endmodule

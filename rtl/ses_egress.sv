@@ -1,0 +1,413 @@
+// ============================================================================
+// ses_egress.sv  stream FIFOs, beat assembly and link arbiter
+// ============================================================================
+
+module ses_egress
+  import ses_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  input  logic         scan_en,
+
+  // Slice streams, indexed by slice number
+  input  logic [7:0]   stream_valid,
+  input  logic [7:0]   stream_first,
+  input  logic [7:0]   stream_last,
+  input  logic [7:0]   stream_second,
+  input  logic [23:0]  stream_dest,
+  input  logic [511:0] stream_key,
+  input  logic [511:0] stream_handle,
+  output logic [7:0]   stream_credit,
+
+  // Egress pins
+  output logic         egress_valid,
+  output logic [5:0]   egress_dest,
+  output logic [3:0]   egress_lanes,
+  output logic         egress_first,
+  output logic         egress_last,
+  output logic [127:0] egress_key,
+  output logic [127:0] egress_handle,
+  output logic         egress_link_up,
+  input  logic         egress_credit,
+
+  // Status, clk domain
+  output logic         link_up,
+  output logic         credit_error,
+  output logic [31:0]  tags_out,
+  output logic [31:0]  runs_out
+);
+
+  // Each stream FIFO is two banks of three entries. Entries alternate between
+  // the banks, so the two oldest entries always sit in different banks and a
+  // four-tag beat reads one word from each.
+  localparam int BANK_ENTRIES = STREAM_ENTRIES / 2;
+  localparam int SELECTS      = SLICES * BANK_ENTRIES;
+
+  // Entry word: {last, first, dest[2:0], second tag valid, handle[63:0], key[63:0]}
+  localparam int WORD_BITS = 2 * TAG_BITS + 6;
+
+  // ==========================================================================
+  // Link state and credits
+  // ==========================================================================
+
+  logic       link_up_q;
+  logic       link_credit_q;
+  logic [6:0] link_credits_q;
+  logic       credit_error_q;
+  logic       beat_grant;
+
+  // The link flop takes the port reset, one cycle ahead of the core reset,
+  // so the link is down before the core enters reset and comes up in the
+  // cycle in which the core leaves it.
+  always_ff @(posedge clk) begin
+    link_up_q <= port_rst_n;
+  end
+
+  assign egress_link_up = link_up_q;
+  assign link_up        = link_up_q;
+
+  // Credit pin register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_credit_q <= 1'b0;
+    end else begin
+      link_credit_q <= egress_credit & egress_link_up;
+    end
+  end
+
+  // A credit that would raise the count above the receiver's buffer is
+  // dropped and flagged.
+  logic credit_overflow;
+
+  assign credit_overflow = link_credit_q & ~beat_grant & (link_credits_q == 7'(LINK_CREDITS));
+
+  // Whether the next cycle has a credit, registered so the arbiter starts
+  // at a flip-flop
+  logic link_available_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_available_q <= 1'b0;
+    end else begin
+      link_available_q <= link_credit_q | (link_credits_q > 7'd1) | ((link_credits_q == 7'd1) & ~beat_grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_credits_q <= '0;
+      credit_error_q <= 1'b0;
+    end else begin
+      if (!credit_overflow) begin
+        link_credits_q <= link_credits_q + 7'(link_credit_q) - 7'(beat_grant);
+      end
+      if (credit_overflow) begin
+        credit_error_q <= 1'b1;
+      end
+    end
+  end
+
+  assign credit_error = credit_error_q;
+
+  // ==========================================================================
+  // Stream FIFOs
+  // ==========================================================================
+
+  // Positions are one-hot over the six entries in write order, entry 2i+b
+  // being entry i of bank b.
+  logic [WORD_BITS-1:0]      bank_word [2][SLICES][BANK_ENTRIES];
+  logic [STREAM_ENTRIES-1:0] write_position_q [SLICES];
+  logic [STREAM_ENTRIES-1:0] read_position_q  [SLICES];
+  logic [STREAM_ENTRIES-1:0] entry_last       [SLICES];
+  logic [2:0]                count_q          [SLICES];
+  logic [SLICES-1:0]         push;
+  logic [SLICES-1:0]         pop_first;
+  logic [SLICES-1:0]         pop_second;
+
+  function automatic logic [STREAM_ENTRIES-1:0] rotate(input logic [STREAM_ENTRIES-1:0] position, input int steps);
+    logic [STREAM_ENTRIES-1:0] result;
+    result = position;
+    for (int step = 0; step < steps; step++) begin
+      result = {result[STREAM_ENTRIES-2:0], result[STREAM_ENTRIES-1]};
+    end
+    return result;
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_stream
+    logic [WORD_BITS-1:0] write_word;
+
+    assign push[s] = stream_valid[s] & (count_q[s] != 3'(STREAM_ENTRIES));
+
+    assign write_word = {stream_last[s], stream_first[s], stream_dest[3*s +: 3], stream_second[s],
+                         stream_handle[64*s +: 64], stream_key[64*s +: 64]};
+
+    // Pointers and fill
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_position_q[s] <= STREAM_ENTRIES'(1);
+        read_position_q[s]  <= STREAM_ENTRIES'(1);
+        count_q[s]          <= 3'd0;
+      end else begin
+        if (push[s]) begin
+          write_position_q[s] <= rotate(write_position_q[s], 1);
+        end
+        if (pop_second[s]) begin
+          read_position_q[s] <= rotate(read_position_q[s], 2);
+        end else if (pop_first[s]) begin
+          read_position_q[s] <= rotate(read_position_q[s], 1);
+        end
+        count_q[s] <= count_q[s] + 3'(push[s]) - 3'(pop_first[s]) - 3'(pop_second[s]);
+      end
+    end
+
+    // Entry storage, one clock gate per entry
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      for (genvar entry = 0; entry < BANK_ENTRIES; entry++) begin : g_entry
+        logic                 entry_clk;
+        logic [WORD_BITS-1:0] word_q;
+
+        ses_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (push[s] & write_position_q[s][2*entry+bank]),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          word_q <= write_word;
+        end
+
+        assign bank_word[bank][s][entry]   = word_q;
+        assign entry_last[s][2*entry+bank] = word_q[WORD_BITS-1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stream credits
+  // ==========================================================================
+
+  // Each entry read returns one credit on the stream's single wire, so a
+  // four-tag beat returns its second credit one cycle later.
+  logic [2:0]        credit_pending_q [SLICES];
+  logic [SLICES-1:0] stream_credit_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic [2:0] owed;
+      owed = credit_pending_q[s] + 3'(pop_first[s]) + 3'(pop_second[s]);
+      if (!rst_n) begin
+        credit_pending_q[s] <= 3'd0;
+        stream_credit_q[s]  <= 1'b0;
+      end else begin
+        credit_pending_q[s] <= (owed == 3'd0) ? 3'd0 : owed - 3'd1;
+        stream_credit_q[s]  <= (owed != 3'd0);
+      end
+    end
+  end
+
+  assign stream_credit = stream_credit_q;
+
+  // ==========================================================================
+  // Arbiter
+  // ==========================================================================
+
+  // A stream may send when its oldest entry ends a run, or when two entries
+  // are there for a four-tag beat.
+  logic [SLICES-1:0] first_is_last;
+  logic [SLICES-1:0] eligible;
+  logic [SLICES-1:0] request;
+  logic [SLICES-1:0] request_above;
+  logic [SLICES-1:0] grant;
+  logic [SLICES-1:0] above_last_q;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      first_is_last[s] = |(read_position_q[s] & entry_last[s]);
+      eligible[s]      = (count_q[s] > 3'd1) | ((count_q[s] != 3'd0) & first_is_last[s]);
+    end
+  end
+
+  assign request       = eligible & {SLICES{link_available_q}};
+  assign request_above = request & above_last_q;
+
+  // Round robin: the lowest request above the last grant, else the lowest
+  always_comb begin
+    logic [SLICES-1:0] candidates;
+    logic              found;
+    candidates = (request_above != '0) ? request_above : request;
+    found      = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      grant[s] = candidates[s] & ~found;
+      found    = found | candidates[s];
+    end
+  end
+
+  assign beat_grant = (request != '0);
+  assign pop_first  = grant;
+  assign pop_second = grant & ~first_is_last;
+
+  // Streams above the last grant, as a mask
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_last_q <= '0;
+    end else if (beat_grant) begin
+      for (int s = 0; s < SLICES; s++) begin
+        above_last_q[s] <= |(grant & SLICES'((1 << s) - 1));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read select
+  // ==========================================================================
+
+  // The grant is registered as one-hot entry selects, so the cycle that
+  // follows is only the read multiplexer into the output register.
+  logic [SELECTS-1:0] select_q [2];
+  logic               beat_q;
+  logic               pair_q;
+  logic               swap_q;
+  logic [2:0]         slice_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q[0] <= '0;
+      select_q[1] <= '0;
+      beat_q      <= 1'b0;
+      pair_q      <= 1'b0;
+      swap_q      <= 1'b0;
+      slice_q     <= 3'd0;
+    end else begin
+      beat_q  <= beat_grant;
+      pair_q  <= |pop_second;
+      swap_q  <= 1'b0;
+      slice_q <= 3'd0;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [STREAM_ENTRIES-1:0] read_entries;
+        read_entries = read_position_q[s] | (pop_second[s] ? rotate(read_position_q[s], 1) : '0);
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int entry = 0; entry < BANK_ENTRIES; entry++) begin
+            select_q[bank][BANK_ENTRIES*s+entry] <= pop_first[s] & read_entries[2*entry+bank];
+          end
+        end
+        if (grant[s]) begin
+          swap_q  <= |(read_position_q[s] & {BANK_ENTRIES{2'b10}});
+          slice_q <= 3'(s);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Beat assembly and output register
+  // ==========================================================================
+
+  logic [WORD_BITS-1:0] read_word [2];
+  logic [WORD_BITS-1:0] low_word;
+  logic [WORD_BITS-1:0] high_word;
+
+  // One-hot read multiplexer, reduced per bit so the OR forms a tree
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    for (genvar bit_index = 0; bit_index < WORD_BITS; bit_index++) begin : g_bit
+      logic [SELECTS-1:0] terms;
+
+      for (genvar s = 0; s < SLICES; s++) begin : g_term
+        for (genvar entry = 0; entry < BANK_ENTRIES; entry++) begin : g_entry
+          assign terms[BANK_ENTRIES*s+entry] = select_q[bank][BANK_ENTRIES*s+entry] & bank_word[bank][s][entry][bit_index];
+        end
+      end
+
+      assign read_word[bank][bit_index] = |terms;
+    end
+  end
+
+  assign low_word  = swap_q ? read_word[1] : read_word[0];
+  assign high_word = swap_q ? read_word[0] : read_word[1];
+
+  logic         out_valid_q;
+  logic [5:0]   out_dest_q;
+  logic [3:0]   out_lanes_q;
+  logic         out_first_q;
+  logic         out_last_q;
+  logic [127:0] out_key_q;
+  logic [127:0] out_handle_q;
+  logic [2:0]   out_tags_q;
+  logic [3:0]   lanes_next;
+
+  assign lanes_next = {pair_q & high_word[2*TAG_BITS], pair_q, low_word[2*TAG_BITS], beat_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= beat_q & port_rst_n;
+    end
+  end
+
+  // Select registers are zero without a grant, so these follow to zero too
+  always_ff @(posedge clk) begin
+    out_dest_q   <= {slice_q, low_word[WORD_BITS-3 -: 3]};
+    out_lanes_q  <= lanes_next;
+    out_tags_q   <= 3'(lanes_next[0]) + 3'(lanes_next[1]) + 3'(lanes_next[2]) + 3'(lanes_next[3]);
+    out_first_q  <= low_word[WORD_BITS-2];
+    out_last_q   <= pair_q ? high_word[WORD_BITS-1] : low_word[WORD_BITS-1];
+    out_key_q    <= {high_word[63:0], low_word[63:0]};
+    out_handle_q <= {high_word[127:64], low_word[127:64]};
+  end
+
+  assign egress_valid  = out_valid_q;
+  assign egress_dest   = out_dest_q;
+  assign egress_lanes  = out_lanes_q;
+  assign egress_first  = out_first_q;
+  assign egress_last   = out_last_q;
+  assign egress_key    = out_key_q;
+  assign egress_handle = out_handle_q;
+
+  // ==========================================================================
+  // Tag and run counters
+  // ==========================================================================
+
+  // The carry out of each low byte is registered, and the low byte is shown
+  // one cycle late to match, so a count never reads torn.
+  logic [7:0]  tags_out_low_q;
+  logic [7:0]  tags_out_low_shown_q;
+  logic        tags_out_carry_q;
+  logic [23:0] tags_out_high_q;
+  logic [8:0]  tags_out_low_sum;
+  logic [7:0]  runs_out_low_q;
+  logic [7:0]  runs_out_low_shown_q;
+  logic        runs_out_carry_q;
+  logic [23:0] runs_out_high_q;
+  logic [8:0]  runs_out_low_sum;
+
+  assign tags_out_low_sum = {1'b0, tags_out_low_q} + 9'(out_valid_q ? out_tags_q : 3'd0);
+  assign runs_out_low_sum = {1'b0, runs_out_low_q} + 9'(out_valid_q & out_last_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags_out_low_q       <= '0;
+      tags_out_low_shown_q <= '0;
+      tags_out_carry_q     <= 1'b0;
+      tags_out_high_q      <= '0;
+      runs_out_low_q       <= '0;
+      runs_out_low_shown_q <= '0;
+      runs_out_carry_q     <= 1'b0;
+      runs_out_high_q      <= '0;
+    end else begin
+      tags_out_low_q       <= tags_out_low_sum[7:0];
+      tags_out_carry_q     <= tags_out_low_sum[8];
+      tags_out_low_shown_q <= tags_out_low_q;
+      tags_out_high_q      <= tags_out_high_q + 24'(tags_out_carry_q);
+      runs_out_low_q       <= runs_out_low_sum[7:0];
+      runs_out_carry_q     <= runs_out_low_sum[8];
+      runs_out_low_shown_q <= runs_out_low_q;
+      runs_out_high_q      <= runs_out_high_q + 24'(runs_out_carry_q);
+    end
+  end
+
+  assign tags_out = {tags_out_high_q, tags_out_low_shown_q};
+  assign runs_out = {runs_out_high_q, runs_out_low_shown_q};
+
+endmodule
