@@ -195,6 +195,7 @@ module ses_merger
 
   logic [MERGE_BITS:0]     merge_write_ptr;
   logic [MERGE_BITS:0]     merge_read_ptr [3];
+  logic [MERGE_BITS:0]     merge_level    [3];
   logic [PASS_BITS-1:0]    merge_pass      [MERGE_DEPTH];
   logic [UNIT_BITS-1:0]    merge_base      [MERGE_DEPTH];
   logic [UNIT_BITS:0]      merge_count_a   [MERGE_DEPTH];
@@ -206,12 +207,13 @@ module ses_merger
   logic                    merge_room;
   logic                    walk_emit;
 
+  // Each reader's fill level is counted, so the walker's room check and the
+  // readers' ready flags start at registers
   always_comb begin
     merge_room = 1'b1;
     for (int reader = 0; reader < 3; reader++) begin
-      merge_ready[reader] = merge_read_ptr[reader] != merge_write_ptr;
-      if ((merge_write_ptr - merge_read_ptr[reader]) + (MERGE_BITS+1)'(emit_valid)
-          >= (MERGE_BITS+1)'(MERGE_DEPTH)) begin
+      merge_ready[reader] = merge_level[reader] != '0;
+      if (merge_level[reader] + (MERGE_BITS+1)'(emit_valid) >= (MERGE_BITS+1)'(MERGE_DEPTH)) begin
         merge_room = 1'b0;
       end
     end
@@ -282,8 +284,11 @@ module ses_merger
     for (int reader = 0; reader < 3; reader++) begin
       if (!rst_n || run_take) begin
         merge_read_ptr[reader] <= '0;
-      end else if (merge_next[reader]) begin
-        merge_read_ptr[reader] <= merge_read_ptr[reader] + 1'b1;
+        merge_level[reader]    <= '0;
+      end else begin
+        merge_read_ptr[reader] <= merge_read_ptr[reader] + (MERGE_BITS+1)'(merge_next[reader]);
+        merge_level[reader]    <= merge_level[reader] + (MERGE_BITS+1)'(emit_valid)
+                                                      - (MERGE_BITS+1)'(merge_next[reader]);
       end
     end
   end
@@ -296,6 +301,8 @@ module ses_merger
   logic [PASS_BITS-1:0]    cursor_pass [2];
   logic [UNIT_BITS-1:0]    cursor_unit [2];
   logic [UNIT_BITS:0]      cursor_left [2];
+  place_t                  cursor_start [2];
+  logic [UNIT_BITS-1:0]    cursor_first [2];
   logic [1:0]              cursor_move;
 
   logic [1:0]              request_valid;
@@ -310,6 +317,8 @@ module ses_merger
   logic [UNIT_BITS-1:0]    done_units;
   logic [CREDIT_BITS-1:0]  credit_used [2];
   logic [1:0]              raw_clear;
+  logic [PASS_BITS-1:0]    done_pass_next;
+  logic [UNIT_BITS-1:0]    done_units_next;
   logic [1:0]              read_step;
   span_t                   last_unit;
 
@@ -325,6 +334,30 @@ module ses_merger
     end
   end
 
+  // First unit of the side's next merge
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      logic [MERGE_BITS-1:0] slot;
+      slot = merge_read_ptr[side][MERGE_BITS-1:0];
+      cursor_first[side] = (side == 0) ? merge_base[slot]
+                                       : merge_base[slot] + UNIT_BITS'(merge_count_a[slot]);
+    end
+  end
+
+  // The segment start of the cursor's unit is kept in a register, so the
+  // request register only adds the offset inside the segment
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      logic [MERGE_BITS-1:0] slot;
+      slot = merge_read_ptr[side][MERGE_BITS-1:0];
+      if (merge_next[side]) begin
+        cursor_start[side] <= area_start[merge_pass[slot][0]][cursor_first[side][UNIT_BITS-1:OFFSET_BITS]];
+      end else if (request_load[side] && cursor_unit[side][OFFSET_BITS-1:0] == '1) begin
+        cursor_start[side] <= area_start[cursor_pass[side][0]][cursor_unit[side][UNIT_BITS-1:OFFSET_BITS] + 1'b1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
       logic [MERGE_BITS-1:0] slot;
@@ -337,8 +370,7 @@ module ses_merger
       end else if (merge_next[side]) begin
         cursor_valid[side] <= (side == 0) || (merge_count_b[slot] != '0);
         cursor_pass[side]  <= merge_pass[slot];
-        cursor_unit[side]  <= (side == 0) ? merge_base[slot]
-                                          : merge_base[slot] + UNIT_BITS'(merge_count_a[slot]);
+        cursor_unit[side]  <= cursor_first[side];
         cursor_left[side]  <= (side == 0) ? merge_count_a[slot] : merge_count_b[slot];
       end else if (cursor_move[side]) begin
         cursor_valid[side] <= 1'b0;
@@ -352,8 +384,6 @@ module ses_merger
   // Request register: the unit's bank pair and row, presented to the scheduler
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
-      place_t start;
-      start = area_start[cursor_pass[side][0]][cursor_unit[side][UNIT_BITS-1:OFFSET_BITS]];
       if (!rst_n || run_take) begin
         request_valid[side] <= 1'b0;
       end else if (request_load[side]) begin
@@ -365,16 +395,32 @@ module ses_merger
         request_pass[side] <= cursor_pass[side];
         request_unit[side] <= cursor_unit[side];
         request_pad[side]  <= run_length_q[0] && (span_t'(cursor_unit[side]) == last_unit);
-        {request_pair[side], request_row[side]} <= unit_place(start,
+        {request_pair[side], request_row[side]} <= unit_place(cursor_start[side],
                                                      cursor_unit[side][OFFSET_BITS-1:0]);
       end
     end
   end
 
-  // A pass reads only units that the pass before it has written
+  // A pass reads only units that the pass before it has written. The check
+  // is made a cycle ahead for both the held and the next request, so the
+  // read request starts at registers. It ignores the take of a new run,
+  // which clears every request.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      logic clear_held;
+      logic clear_next;
+      clear_held = (done_pass_next >= request_pass[side]) || (request_unit[side] < done_units_next);
+      clear_next = (done_pass_next >= cursor_pass[side]) || (cursor_unit[side] < done_units_next);
+      if (!rst_n) begin
+        raw_clear[side] <= 1'b0;
+      end else begin
+        raw_clear[side] <= request_load[side] ? clear_next : clear_held;
+      end
+    end
+  end
+
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      raw_clear[side]        = (done_pass >= request_pass[side]) || (request_unit[side] < done_units);
       read_valid[side]       = request_valid[side] && raw_clear[side] &&
                                (credit_used[side] < CREDIT_BITS'(PREFETCH_DEPTH));
       read_pair[2*side +: 2] = request_pair[side];
@@ -398,6 +444,7 @@ module ses_merger
   logic                    store_pad  [2][STORE_DEPTH];
   logic [STORE_BITS-1:0]   store_write_ptr [2];
   logic [STORE_BITS-1:0]   store_read_ptr  [2];
+  logic [STORE_DEPTH-1:0]  store_read_hot  [2];
   logic [STORE_BITS:0]     store_count [2];
   logic [1:0]              store_empty;
   logic [1:0]              store_push;
@@ -407,6 +454,7 @@ module ses_merger
 
   logic [UNIT_DATA-1:0]    head_data [2];
   logic [UNIT_DATA-1:0]    follow_data [2];
+  logic [KEY_BITS-1:0]     follow_key [2];
   logic [1:0]              head_pad;
   logic [1:0]              head_ready;
   logic [1:0]              head_load;
@@ -473,6 +521,7 @@ module ses_merger
       if (!rst_n) begin
         store_write_ptr[side] <= '0;
         store_read_ptr[side]  <= '0;
+        store_read_hot[side]  <= STORE_DEPTH'(1);
         store_count[side]     <= '0;
         head_ready[side]      <= 1'b0;
         head_pad[side]        <= 1'b0;
@@ -480,6 +529,10 @@ module ses_merger
       end else begin
         store_write_ptr[side] <= store_write_ptr[side] + STORE_BITS'(store_push[side]);
         store_read_ptr[side]  <= store_read_ptr[side] + STORE_BITS'(store_pop[side]);
+        if (store_pop[side]) begin
+          store_read_hot[side] <= {store_read_hot[side][STORE_DEPTH-2:0],
+                                   store_read_hot[side][STORE_DEPTH-1]};
+        end
         store_count[side]     <= store_count[side] + (STORE_BITS+1)'(store_push[side])
                                                    - (STORE_BITS+1)'(store_pop[side]);
         credit_used[side]     <= credit_used[side] + CREDIT_BITS'(read_step[side])
@@ -492,9 +545,18 @@ module ses_merger
     end
   end
 
+  // The key of the following unit is picked by a one-hot copy of the read
+  // pointer, so the head compare does not wait for the fanout of the
+  // pointer to the whole unit.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
+      follow_key[side] = '0;
+      for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+        follow_key[side] |= {KEY_BITS{store_read_hot[side][entry]}} &
+                            store_data[side][entry][TAG_BITS-1 -: KEY_BITS];
+      end
       follow_data[side] = store_data[side][store_read_ptr[side]];
+      follow_data[side][TAG_BITS-1 -: KEY_BITS] = follow_key[side];
     end
   end
 
@@ -529,23 +591,23 @@ module ses_merger
   logic                    merge_end;
   logic                    left_a;
   logic                    left_b;
+  logic                    single_a;
+  logic                    single_b;
 
-  assign left_a       = remain_a != '0;
-  assign left_b       = remain_b != '0;
+  // left_ and single_ (one unit left) are kept in registers beside the
+  // counts, to keep the count compares out of the select loop
 
   // The head compare is registered one cycle ahead: the four compares of the
   // present and the following head of each side run in parallel, and the
   // dequeue select only picks one of them. Slot 0 of a unit never holds a pad,
   // so the compare is on keys alone, and A wins a tie.
   logic [KEY_BITS-1:0]     head_key   [2];
-  logic [KEY_BITS-1:0]     follow_key [2];
   logic [3:0]              head_compare;
   logic                    head_a_first_q;
 
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       head_key[side]   = head_data[side][TAG_BITS-1 -: KEY_BITS];
-      follow_key[side] = follow_data[side][TAG_BITS-1 -: KEY_BITS];
     end
     head_compare[0] = head_key[0]   <= head_key[1];
     head_compare[1] = follow_key[0] <= head_key[1];
@@ -574,7 +636,7 @@ module ses_merger
   end
 
   assign fifo_pop  = {take_b, take_a};
-  assign merge_end = (take_a && remain_a == 1 && !left_b) || (take_b && remain_b == 1 && !left_a);
+  assign merge_end = (take_a && single_a && !left_b) || (take_b && single_b && !left_a);
 
   // Next merge from the descriptor queue
   assign select_load   = merge_ready[2] && !select_done &&
@@ -591,6 +653,10 @@ module ses_merger
       select_pass     <= '0;
       remain_a        <= '0;
       remain_b        <= '0;
+      left_a          <= 1'b0;
+      left_b          <= 1'b0;
+      single_a        <= 1'b0;
+      single_b        <= 1'b0;
       merge_pass_last <= 1'b0;
       merge_run_last  <= 1'b0;
     end else if (select_load) begin
@@ -599,12 +665,24 @@ module ses_merger
       select_pass     <= merge_pass[slot];
       remain_a        <= merge_count_a[slot];
       remain_b        <= merge_count_b[slot];
+      left_a          <= merge_count_a[slot] != '0;
+      left_b          <= merge_count_b[slot] != '0;
+      single_a        <= merge_count_a[slot] == 1;
+      single_b        <= merge_count_b[slot] == 1;
       merge_pass_last <= merge_last_pass[slot];
       merge_run_last  <= merge_last_run[slot];
     end else if (take_a || take_b) begin
       select_first <= 1'b0;
       remain_a     <= remain_a - (UNIT_BITS+1)'(take_a);
       remain_b     <= remain_b - (UNIT_BITS+1)'(take_b);
+      if (take_a) begin
+        left_a   <= !single_a;
+        single_a <= remain_a == 2;
+      end
+      if (take_b) begin
+        left_b   <= !single_b;
+        single_b <= remain_b == 2;
+      end
       if (merge_end) begin
         select_loaded <= 1'b0;
         select_done   <= merge_run_last;
@@ -717,11 +795,29 @@ module ses_merger
           ahead_valid[side] <= 1'b0;
         end
       end
-      if (advance && !flush_pending && pick_valid && pick_side == side[0]) begin
-        ahead_order[side][0] <= pick_order[0];
-        ahead_order[side][1] <= pick_order[1];
-      end
     end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_ahead
+    logic   load;
+    logic   gated_clk;
+    order_t order [2];
+
+    assign load = advance && !flush_pending && pick_valid && pick_side == side[0];
+
+    ses_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      order[0] <= pick_order[0];
+      order[1] <= pick_order[1];
+    end
+
+    assign ahead_order[side] = order;
   end
 
   // Compares for the pick entering the stage register, against both sides
@@ -772,10 +868,17 @@ module ses_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && !flush_pending) begin
-      stage_data <= pick_data;
-    end
+  logic stage_clk;
+
+  ses_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= pick_data;
   end
 
   always_ff @(posedge clk) begin
@@ -785,10 +888,28 @@ module ses_merger
       end else if (advance) begin
         last_pad[side] <= ahead_order[side][1].pad;
       end
-      if (advance && stage_valid && !stage_flush && stage_side == side[0]) begin
-        last_data[side] <= stage_data;
-      end
     end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_last
+    logic                 load;
+    logic                 gated_clk;
+    logic [UNIT_DATA-1:0] data;
+
+    assign load = advance && stage_valid && !stage_flush && stage_side == side[0];
+
+    ses_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data <= stage_data;
+    end
+
+    assign last_data[side] = data;
   end
 
   // Feedback pair and the lower two of it and the staged unit, by source:
@@ -918,7 +1039,8 @@ module ses_merger
 
   logic                    produce_end_of_pass;
   logic                    produce_stream;
-  place_t                  produce_start;
+  place_t                  produce_place;
+  place_t                  next_start;
 
   // The stall is taken from registers. A beat produced while the output
   // register waits for a credit goes to the hold register, and the pipeline
@@ -952,16 +1074,31 @@ module ses_merger
 
   assign produce_end_of_pass = span_t'(out_unit) == last_unit;
   assign produce_stream      = out_pass == run_passes - 1'b1;
-  // Even passes write the scratch, odd passes the run's own segments
-  assign produce_start       = area_start[!out_pass[0]][out_unit[UNIT_BITS-1:OFFSET_BITS]];
+
+  // Place of the next produced unit, stepped one unit at a time. Even passes
+  // write the scratch, odd passes the run's own segments.
+  always_comb begin
+    next_start = area_start[!out_pass[0]][out_unit[UNIT_BITS-1:OFFSET_BITS] + 1'b1];
+    if (produce_end_of_pass) begin
+      next_start = area_start[out_pass[0]][0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || run_take) begin
-      out_unit <= '0;
-      out_pass <= '0;
+      out_unit      <= '0;
+      out_pass      <= '0;
+      produce_place <= area_start[1][0];
     end else if (advance && produce) begin
       out_unit <= produce_end_of_pass ? '0 : out_unit + 1'b1;
       out_pass <= out_pass + PASS_BITS'(produce_end_of_pass);
+      if (produce_end_of_pass || out_unit[OFFSET_BITS-1:0] == '1) begin
+        produce_place <= next_start;
+      end else if (produce_place[ROW_BITS +: 2] == 2'd2) begin
+        produce_place <= {2'd0, produce_place[ROW_BITS-1:0] + 1'b1};
+      end else begin
+        produce_place <= {produce_place[ROW_BITS +: 2] + 1'b1, produce_place[ROW_BITS-1:0]};
+      end
     end
   end
 
@@ -992,7 +1129,7 @@ module ses_merger
       out_data <= hold_data;
     end else if (out_free && produce) begin
       out_data <= produce_data;
-      {out_pair, out_row} <= unit_place(produce_start, out_unit[OFFSET_BITS-1:0]);
+      {out_pair, out_row} <= produce_place;
     end
   end
 
@@ -1032,17 +1169,24 @@ module ses_merger
   // Written units, for the read interlock of the next pass
   // ==========================================================================
 
+  always_comb begin
+    done_pass_next  = done_pass;
+    done_units_next = done_units;
+    if (write_valid && out_last) begin
+      done_pass_next  = done_pass + 1'b1;
+      done_units_next = '0;
+    end else if (write_valid) begin
+      done_units_next = done_units + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || run_take) begin
       done_pass  <= '0;
       done_units <= '0;
-    end else if (write_valid) begin
-      if (out_last) begin
-        done_pass  <= done_pass + 1'b1;
-        done_units <= '0;
-      end else begin
-        done_units <= done_units + 1'b1;
-      end
+    end else begin
+      done_pass  <= done_pass_next;
+      done_units <= done_units_next;
     end
   end
 

@@ -105,7 +105,8 @@ module ses_presorter
   logic [COUNT_BITS-1:0]   fill [DESTS];
   logic [TAG_BITS-1:0]     slot_tag [DESTS][GROUP_SIZE];
   logic                    slot_load [DESTS][GROUP_SIZE];
-  logic                    slot_second [DESTS][GROUP_SIZE];
+  logic [TAG_BITS-1:0]     even_tag [DESTS];
+  logic [TAG_BITS-1:0]     odd_tag  [DESTS];
   logic [2:0]              dest0;
   logic [2:0]              dest1;
   logic                    accept0;
@@ -141,9 +142,19 @@ module ses_presorter
         hit1 = accept1 && dest1 == 3'(dest) &&
                ((dest1 == dest0) ? (fill[dest] + 1'b1 == COUNT_BITS'(slot))
                                  : (fill[dest] == COUNT_BITS'(slot)));
-        slot_load[dest][slot]   = hit0 || hit1;
-        slot_second[dest][slot] = hit1;
+        slot_load[dest][slot] = hit0 || hit1;
       end
+    end
+  end
+
+  // Two tags for one destination land on slots of opposite parity, so each
+  // destination needs one input select per parity, not one per slot
+  always_comb begin
+    for (int dest = 0; dest < DESTS; dest++) begin
+      even_tag[dest] = (dest0 == 3'(dest) && !fill[dest][0]) ? head_tag[0 +: TAG_BITS]
+                                                             : head_tag[TAG_BITS +: TAG_BITS];
+      odd_tag[dest]  = (dest0 == 3'(dest) && fill[dest][0])  ? head_tag[0 +: TAG_BITS]
+                                                             : head_tag[TAG_BITS +: TAG_BITS];
     end
   end
 
@@ -161,7 +172,7 @@ module ses_presorter
       );
 
       always_ff @(posedge clk_slot) begin
-        tag <= slot_second[dest][slot] ? head_tag[TAG_BITS +: TAG_BITS] : head_tag[0 +: TAG_BITS];
+        tag <= (slot % 2 == 0) ? even_tag[dest] : odd_tag[dest];
       end
 
       assign slot_tag[dest][slot] = tag;
@@ -381,11 +392,19 @@ module ses_presorter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_state == WRITE_IDLE && sort_handoff) begin
-      for (int slot = 0; slot < GROUP_SIZE; slot++) begin
-        write_tag[slot] <= sort_tag[slot];
-      end
+  // Write buffer, clocked only at the handoff
+  logic write_clk;
+
+  ses_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (sort_handoff),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+      write_tag[slot] <= sort_tag[slot];
     end
   end
 

@@ -7,6 +7,7 @@ module ses_run_table
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Open runs, one per destination
   output logic [63:0]  open_length,
@@ -185,10 +186,26 @@ module ses_run_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seal) begin
-      queue[queue_write_ptr[QUEUE_BITS-1:0]] <= sealed_run;
+  // Queue entries, each on its own gated clock
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic                load;
+    logic                gated_clk;
+    logic [RUN_BITS-1:0] run;
+
+    assign load = seal && queue_write_ptr[QUEUE_BITS-1:0] == QUEUE_BITS'(entry);
+
+    ses_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      run <= sealed_run;
     end
+
+    assign queue[entry] = run;
   end
 
   assign {run_dest, run_length, run_segments} = queue[queue_read_ptr[QUEUE_BITS-1:0]];

@@ -26,6 +26,38 @@ module ses_seal_monitor
 
   localparam int SLOTS = 8;
 
+  // ==========================================================================
+  // Event register
+  // ==========================================================================
+
+  // Every event is taken one cycle late. Start and end move together, so the
+  // counts are unchanged, and the seal and credit logic of the other units
+  // does not reach the counters in the same cycle.
+  logic       push_q;
+  logic [2:0] push_slot_q;
+  logic       take_q;
+  logic [2:0] take_slot_q;
+  logic       last_beat_q;
+  logic       stalled_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q      <= 1'b0;
+      push_slot_q <= '0;
+      take_q      <= 1'b0;
+      take_slot_q <= '0;
+      last_beat_q <= 1'b0;
+      stalled_q   <= 1'b0;
+    end else begin
+      push_q      <= seal_push;
+      push_slot_q <= seal_slot;
+      take_q      <= run_take;
+      take_slot_q <= take_slot;
+      last_beat_q <= stream_valid && stream_ready && stream_last;
+      stalled_q   <= stream_stalled;
+    end
+  end
+
   typedef logic [SEAL_BITS-1:0] count_t;
 
   function automatic count_t saturating_add(input count_t value, input logic step);
@@ -44,10 +76,10 @@ module ses_seal_monitor
       if (!rst_n) begin
         waiting[slot]    <= 1'b0;
         wait_count[slot] <= '0;
-      end else if (seal_push && seal_slot == 3'(slot)) begin
+      end else if (push_q && push_slot_q == 3'(slot)) begin
         waiting[slot]    <= 1'b1;
         wait_count[slot] <= '0;
-      end else if (run_take && take_slot == 3'(slot)) begin
+      end else if (take_q && take_slot_q == 3'(slot)) begin
         waiting[slot]    <= 1'b0;
       end else begin
         wait_count[slot] <= saturating_add(wait_count[slot], waiting[slot]);
@@ -66,8 +98,8 @@ module ses_seal_monitor
   count_t     seal_final;
   logic       run_end;
 
-  assign run_end    = timing && stream_valid && stream_ready && stream_last;
-  assign seal_final = saturating_add(seal_count, !stream_stalled);
+  assign run_end    = timing && last_beat_q;
+  assign seal_final = saturating_add(seal_count, !stalled_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,11 +108,11 @@ module ses_seal_monitor
       seal_max      <= '0;
       seal_wait_max <= '0;
     end else begin
-      if (run_take) begin
+      if (take_q) begin
         timing     <= 1'b1;
         seal_count <= '0;
-        if (wait_count[take_slot] > seal_wait_max) begin
-          seal_wait_max <= wait_count[take_slot];
+        if (wait_count[take_slot_q] > seal_wait_max) begin
+          seal_wait_max <= wait_count[take_slot_q];
         end
       end else if (run_end) begin
         timing <= 1'b0;

@@ -189,6 +189,7 @@ module ses_slice
   ses_run_table u_run_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .open_length      (open_length),
     .open_allocated   (open_allocated),
     .open_segments    (open_segments),
