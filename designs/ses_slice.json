@@ -31,8 +31,6 @@
  "bench": {
   "top": "ses_tb",
   "files": [
-   "rtl/ses_pkg.sv",
-   "rtl/ses_sync.sv",
    "rtl/ses_reset_sync.sv",
    "rtl/ses_clock_mux.sv",
    "rtl/ses_ingest.sv",
@@ -41,14 +39,13 @@
    "rtl/ses_ahb_regs.sv",
    "rtl/ses_tap.sv",
    "rtl/ses_bist_seq.sv",
-   "rtl/ses_clock_gate.sv",
    "rtl/ses_top.sv",
    "tb/ses_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
-  "instance": "dut.u_slice_0",
+  "instance": "dut.g_row[0].g_column[0].u_slice",
   "plusargs": [
    "+test=workload"
   ]
@@ -60,7 +57,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/ses_slice.mk",
+  "config": "flow/slice.mk",
   "sdc": [
    "constraints/ses_slice_func.sdc"
   ]

@@ -89,7 +89,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/ses_top.mk",
+  "config": "flow/top.mk",
   "sdc": [
    "constraints/ses_top_func.sdc"
   ]

@@ -64,6 +64,18 @@ module ses_slice
 );
 
   // ==========================================================================
+  // Reset register
+  // ==========================================================================
+
+  // The top drives rst_n from the same flop stage as its port flops, so this
+  // register puts the slice in step with the top's own logic.
+  logic slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+  // ==========================================================================
   // Port registers
   // ==========================================================================
 
@@ -73,7 +85,7 @@ module ses_slice
   logic [2:0]   slice_id_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       enable_q      <= 1'b0;
       bist_select_q <= 1'b0;
       bist_start_q  <= 1'b0;
@@ -101,7 +113,7 @@ module ses_slice
 
   ses_slice_ingest u_ingest (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (slice_rst_n),
     .scan_en           (scan_en),
     .slice_id          (slice_id_q),
     .ingest_in_valid   (ingest_in_valid),
@@ -147,7 +159,7 @@ module ses_slice
 
   ses_presorter u_presorter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_flush     (head_flush),
@@ -188,7 +200,7 @@ module ses_slice
 
   ses_run_table u_run_table (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_rst_n),
     .scan_en          (scan_en),
     .open_length      (open_length),
     .open_allocated   (open_allocated),
@@ -275,7 +287,7 @@ module ses_slice
 
   ses_mbist u_mbist (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .bist_select    (bist_select_q),
     .bist_start     (bist_start_q),
     .bist_ce        (bist_ce),
@@ -304,7 +316,7 @@ module ses_slice
 
   ses_merger u_merger (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_rst_n),
     .scan_en          (scan_en),
     .ctrl_enable      (enable_q),
     .run_valid        (run_valid),
@@ -337,7 +349,7 @@ module ses_slice
 
   ses_slice_egress u_egress (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (slice_rst_n),
     .stream_valid      (stream_valid),
     .stream_first      (stream_first),
     .stream_last       (stream_last),
@@ -371,7 +383,7 @@ module ses_slice
 
   ses_seal_monitor u_seal_monitor (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .seal_push      (seal_push),
     .seal_slot      (seal_slot),
     .take_slot      (take_slot),
@@ -395,7 +407,7 @@ module ses_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       beat_out  <= 1'b0;
       stat_busy <= 1'b0;
     end else begin

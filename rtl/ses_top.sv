@@ -72,7 +72,8 @@ module ses_top
 
   // The port flops (ingest_ready, egress_link_up, egress_valid) take the
   // synchronized reset one cycle ahead of the core, so no port takes or sends
-  // a transfer in a cycle in which the logic behind it is in reset.
+  // a transfer in a cycle in which the logic behind it is in reset. The
+  // slices get the same early reset and register it at their edge.
   always_ff @(posedge clk) begin
     core_rst_n <= port_rst_n;
   end
@@ -356,7 +357,7 @@ module ses_top
 
       ses_slice u_slice (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (port_rst_n),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (8'b0),

@@ -1,0 +1,119 @@
+# ============================================================================
+# slice.mk  physical flow of the hardened slice
+# ============================================================================
+
+# Every stage has a stamp that holds the hash of its inputs' content and of
+# the stamp before it. A stage reruns only when that hash changes.
+
+SLICE_BUILD  := build/ses_slice
+SLICE_SDC    ?= constraints/ses_slice_func.sdc
+SLICE_CLOCK  := 909
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+STAMP        := scripts/hash_inputs.sh
+
+SLICE_RTL    := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/ses_slice.json'))['files']))")
+SLICE_SDCS   := $(SLICE_SDC) $(filter-out $(SLICE_SDC),$(wildcard constraints/ses_slice_*.sdc constraints/*.tcl))
+FLOW_COMMON  := flow/common.tcl
+
+SLICE_ENV    := SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC)
+SLICE_RUN     = $(SLICE_ENV) /usr/bin/time -f "$(1) wall %e s" \
+                $(OPENROAD) -no_init -no_splash -exit flow/slice/$(1).tcl \
+                > $(SLICE_BUILD)/$(1).log 2>&1 || { tail -30 $(SLICE_BUILD)/$(1).log; exit 1; }; \
+                tail -1 $(SLICE_BUILD)/$(1).log
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global slice-place slice-views \
+        slice-image slice-check-floorplan slice-view-corner ci-slice FORCE
+
+slice-synth:     $(SLICE_BUILD)/synth.v
+slice-floorplan: $(SLICE_BUILD)/floorplan.odb
+slice-pdn:       $(SLICE_BUILD)/pdn.odb
+slice-global:    $(SLICE_BUILD)/global.odb
+slice-place:     $(SLICE_BUILD)/place.odb
+slice-views:     $(SLICE_BUILD)/views/ses_slice.lef
+slice-image:     $(SLICE_BUILD)/ses_slice.png
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/synth.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_RTL) designs/ses_slice.json flow/synth.tcl flow/cells_map.v $(FLOW_COMMON)
+
+$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp
+	SYNTH_TOP=ses_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_NETLIST=$@ SYNTH_CLOCK_PS=$(SLICE_CLOCK) \
+	  /usr/bin/time -f "synth wall %e s" $(YOSYS) -q -l $(SLICE_BUILD)/synth.log -c flow/synth.tcl
+	@grep -A1 "cells$$" $(SLICE_BUILD)/synth_stat.txt | head -1
+
+# ----------------------------------------------------------------------------
+# Floorplan, grid, placement
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/synth.stamp flow/slice/floorplan.tcl flow/slice/scan_swap.tcl $(FLOW_COMMON)
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
+	@$(call SLICE_RUN,floorplan)
+
+$(SLICE_BUILD)/pdn.stamp: $(SLICE_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/floorplan.stamp flow/slice/pdn.tcl $(FLOW_COMMON)
+
+$(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/pdn.stamp
+	@$(call SLICE_RUN,pdn)
+
+$(SLICE_BUILD)/global.stamp: $(SLICE_BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/pdn.stamp flow/slice/global_place.tcl flow/slice/scan_stitch.tcl \
+	  $(SLICE_SDCS) $(FLOW_COMMON)
+
+$(SLICE_BUILD)/global.odb: $(SLICE_BUILD)/global.stamp
+	@$(call SLICE_RUN,global_place)
+
+$(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/global.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/global.stamp flow/slice/place.tcl $(SLICE_SDCS) $(FLOW_COMMON)
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.stamp
+	@$(call SLICE_RUN,place)
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/place.stamp flow/slice/abstract.tcl $(SLICE_SDCS) $(FLOW_COMMON)
+
+$(SLICE_BUILD)/views/ses_slice.lef: $(SLICE_BUILD)/views.stamp
+	@mkdir -p $(SLICE_BUILD)/views
+	@for corner in SS TT FF; do \
+	  SLICE_CORNER=$$corner $(MAKE) --no-print-directory slice-view-corner || exit 1; \
+	done
+
+# One session a corner, so that no view carries another corner's delays
+slice-view-corner:
+	@$(SLICE_ENV) SLICE_CORNER=$(SLICE_CORNER) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/slice/abstract.tcl > $(SLICE_BUILD)/abstract_$(SLICE_CORNER).log 2>&1 \
+	  || { tail -30 $(SLICE_BUILD)/abstract_$(SLICE_CORNER).log; exit 1; }
+	@echo "view $(SLICE_CORNER) written"
+
+$(SLICE_BUILD)/ses_slice.png: $(SLICE_BUILD)/place.odb
+	@$(SLICE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit \
+	  flow/slice/image.tcl > $(SLICE_BUILD)/image.log 2>&1 || { tail -20 $(SLICE_BUILD)/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Through global placement: constraints, macros and supplies are checked on
+# the placed database
+ci-slice: $(SLICE_BUILD)/global.odb
+	@$(call SLICE_RUN,ci_check)
+
+# Floorplan and scan targets on the newest placed database
+SLICE_CHECK_DB = $(if $(wildcard $(SLICE_BUILD)/place.odb),$(SLICE_BUILD)/place.odb,$(SLICE_BUILD)/global.odb)
+
+slice-check-floorplan: $(SLICE_BUILD)/global.odb
+	@CHECK_DB=$(SLICE_CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  2>&1 | grep -v "ODB-0227\|STA-1212" ; exit $${PIPESTATUS[0]}
+
+check-floorplan: slice-check-floorplan

@@ -1,0 +1,62 @@
+# ============================================================================
+# place.tcl  repair at the slow corner and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set build_dir $::env(SLICE_BUILD)
+open_stage $build_dir/global.odb $::env(SLICE_SDC) SS
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Every cell now sits on a row, so the grid is checked with its cells
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/place_$net.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing $build_dir/place_timing.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Cell count and Vt mix, fill and taps aside
+array set flavour_count {R 0 L 0 SL 0}
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    incr flavour_count($flavour)
+  }
+}
+puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $cell_count \
+  $flavour_count(R) $flavour_count(L) $flavour_count(SL) \
+  [expr {100.0 * $flavour_count(SL) / $cell_count}]]
+
+save_stage $build_dir/place.odb

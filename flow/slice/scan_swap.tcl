@@ -1,0 +1,63 @@
+# ============================================================================
+# scan_swap.tcl  plain flops to scan flops, enable on scan_en
+# ============================================================================
+
+# Each DFFHQN becomes the SDFH of the same drive and Vt. Both have only QN
+# and the same D to QN function, so no functional net changes. SI stays open
+# until the chains are stitched by placement.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w)$} $name -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    error "no scan twin for $name"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] $net
+    }
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  foreach {pin net} $pins {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# The RTL ties scan_out low. Each port gets a net of its own, which the
+# stitch drives from its chain's lockup latch.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  set net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $port connect $net
+}
+
+set remaining [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
+puts "scan flops swapped: $swapped, plain flops left: $remaining"
+if {$remaining > 0} {
+  error "$remaining flops have no scan twin"
+}
