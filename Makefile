@@ -45,6 +45,12 @@ bench:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Constraints and taps of each level before routing: the slice on the
+# database that CI places, the top on its synthesized netlist
+early: $(SLICE_BUILD)/global.odb $(TOP_BUILD)/synth.v
+	$(SIGNOFF) run signoff/ses_slice.toml --early $(SLICE_BUILD)/global.odb -j $(THREADS) --out build/signoff/early_ses_slice
+	$(SIGNOFF) run signoff/ses_top.toml --early $(TOP_BUILD)/synth.v -j $(THREADS) --out build/signoff/early_ses_top
+
 ci: bench ci-slice early check-floorplan
 
 clean:

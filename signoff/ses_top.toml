@@ -8,3 +8,115 @@ patience = 4
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The slice's views come from its own flow. An early run can point them at a
+# view of the placed slice with -D slice_views=FOLDER.
+[vars]
+slice_views = "build/ses_slice/views"
+
+[[macro]]
+name = "ses_slice"
+lef  = "$slice_views/ses_slice.lef"
+gds  = "build/ses_slice/final.gds"
+lib  = { slow = "$slice_views/ses_slice_SS.lib", typical = "$slice_views/ses_slice_TT.lib", fast = "$slice_views/ses_slice_FF.lib" }
+
+[files]
+synth = "build/ses_top/synth.v"
+odb   = "build/ses_top/final.odb"
+gds   = "build/ses_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ses_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ses_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ses_top_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/ses_top_mbist.sdc"]
+
+[timing]
+max_delay_ns = 10.0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "both edges of the core reset pass the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "the reset synchronizer is bypassed to the port in test mode, and the tester drives it on clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["tap_trst_n"]
+reason = "TRST clears the TAP without a tck edge and is released while TMS is high, so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.enable_q*", "u_ahb_regs.flush_req_q*", "u_ahb_regs.snapshot_req_q*"]
+reason = "CTRL.ENABLE, the flush request and the snapshot request from hclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.flush_ack_q*", "u_ahb_regs.snapshot_ack_q*"]
+reason = "the flush and snapshot acknowledges from clk to hclk"
+
+# Synthesis merges the core reset register with the egress_link_up register,
+# which has the same input, and keeps the latter's name
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.link_up_q*"]
+reason = "the core reset from clk to hclk, read as STATUS.CORE_READY"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.snapshot_clk_q*"]
+reason = "the status snapshot is held in clk and copied in hclk while the synchronized acknowledge is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.ctrl*"]
+reason = "MBIST_CTRL SELECT and START from tck to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_seq.all_done*"]
+reason = "BIST done of all slices from clk to tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_slice.bist_fail"]
+reason = "the fail bits hold while DONE is high, and the synchronized DONE gates them into MBIST_STATUS"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches stand where a chain passes between the clk tree, the test-muxed hclk tree and the slices"

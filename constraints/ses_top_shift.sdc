@@ -1,0 +1,21 @@
+# ============================================================================
+# ses_top_shift.sdc  scan shift mode of the sender top
+# ============================================================================
+
+set clk_period   10000
+set in_test_mode 1
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift runs at 100 MHz on the clk pin with every scanned register in its
+# chain, so test_mode and scan_en are held high
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift leaves the banks with the slices. The select is held at the slice
+# pins only, so that the chain link through its synchronizer stays timed.
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == ses_slice" *] -filter "name == bist_select"]
+
+source [file join [file dirname [info script]] ses_top_common.sdc]

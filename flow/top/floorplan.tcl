@@ -1,0 +1,151 @@
+# ============================================================================
+# floorplan.tcl  sender outline, slice array, strips and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set build_dir $::env(TOP_BUILD)
+
+set_thread_count 8
+read_kit SS
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB_SS)
+read_verilog $build_dir/synth.v
+link_design ses_top
+
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die follows from the slice's own outline: two rows of four slices, the
+# ingest strip west, the egress strip east and the control strip south.
+set slice_master [[ord::get_db] findMaster ses_slice]
+set slice_width  [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+
+set margin       1.08
+set west_strip   8.0
+set east_strip   22.0
+set south_strip  8.0
+set channel      4.32
+set row_gap      10.26
+set site_width   0.054
+set row_height   0.27
+
+set width  [expr {2 * $margin + $west_strip + 4 * $slice_width + 3 * $channel + $east_strip}]
+set height [expr {2 * $margin + $south_strip + 2 * $slice_height + $row_gap}]
+set width  [expr {ceil($width / 0.432) * 0.432}]
+set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
+  -site $site_name
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $width $height $slice_width $slice_height]
+
+# ----------------------------------------------------------------------------
+# Slice array
+# ----------------------------------------------------------------------------
+
+# Slice s = 4 * row + column. Row 0 stands at R0 with its channel edge to the
+# north, and row 1 above it at MX, so both channel edges face the gap
+# between the rows, where the clock trunk runs.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ses_slice"} {
+    continue
+  }
+  if {![regexp {g_row\\?\[(\d)\\?\]\.g_column\\?\[(\d)\\?\]} [$inst getName] -> row column]} {
+    error "slice [$inst getName] has no row and column in its name"
+  }
+  lappend slices [list $row $column [$inst getName]]
+}
+if {[llength $slices] != 8} {
+  error "expected eight slices, found [llength $slices]"
+}
+
+set row_y [list \
+  [expr {$margin + $south_strip}] \
+  [expr {$margin + $south_strip + $slice_height + $row_gap}]]
+set row_orient {R0 MX}
+
+foreach entry $slices {
+  lassign $entry row column name
+  set x [expr {$margin + $west_strip + $column * ($slice_width + $channel)}]
+  set x [snap $x $site_width]
+  set y [snap [lindex $row_y $row] $row_height]
+  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orient $row]
+}
+
+foreach entry [lsort -index 0 [lsort -index 1 $slices]] {
+  set inst [$block findInst [lindex $entry 2]]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "slice row %d column %d %-3s at %8.3f %8.3f" [lindex $entry 0] [lindex $entry 1] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Rows stop 0.54 um short of every slice, which leaves rows in the channels
+# for the buffers of the control wires
+tapcell \
+  -distance 25 \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x 0.54 \
+  -halo_width_y 0.54
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Ingest enters west and egress leaves east, spread over the height of the
+# slice rows. AHB-Lite, TAP, scan, resets and clocks are on the south edge,
+# with clk at its middle under the trunk.
+set west_pins {}
+set east_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match ingest_* $name]} {
+    lappend west_pins $name
+  } elseif {[string match egress_* $name]} {
+    lappend east_pins $name
+  } elseif {$name ne "clk"} {
+    lappend south_pins $name
+  }
+}
+
+set edge_low  [expr {$margin + $south_strip}]
+set edge_high [expr {$height - $margin}]
+
+set_io_pin_constraint -pin_names $west_pins  -region left:$edge_low-$edge_high
+set_io_pin_constraint -pin_names $east_pins  -region right:$edge_low-$edge_high
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+set clock_x [expr {round(($width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.240} -force_to_die_boundary
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Tie cells and scan flops
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */[join $tie_lo_cell /]] 0]
+repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */[join $tie_hi_cell /]] 0]
+
+save_stage $build_dir/floorplan.odb

@@ -1,0 +1,77 @@
+# ============================================================================
+# pdn.tcl  top power grid, M7 straps to an M8 and M9 mesh
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set build_dir $::env(TOP_BUILD)
+
+set_thread_count 8
+read_kit_liberty SS
+read_liberty $::env(SLICE_LIB_SS)
+read_db $build_dir/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The strips and channels have M1 and M2 rails. M7 straps run north over
+# every slice, and the M8 and M9 mesh above them is fed from the bumps. The
+# rails reach M7 through via stacks, since M3 to M6 belong to the slices.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# A slice brings its supply up on M6 straps, which the M7 straps cross. The
+# via arrays are spread, because the kit's V6 spacing is wider than the
+# default array.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells ses_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $build_dir/pdn_$net.rpt
+}
+
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is open"
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are open"
+}
+
+save_stage $build_dir/pdn.odb

@@ -1,0 +1,65 @@
+# ============================================================================
+# scan_swap.tcl  top flops to scan flops, TAP left out
+# ============================================================================
+
+# Each DFFHQN becomes the SDFH of the same drive and Vt, as in the slice. The
+# registers on tap_tck stay plain, because the TAP keeps its state through a
+# test and is not scanned.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+set test_clock [$block findNet tap_tck]
+
+set swapped 0
+set kept    0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w)$} $name -> drive vt]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] eq $test_clock} {
+    incr kept
+    continue
+  }
+  set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    error "no scan twin for $name"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] $net
+    }
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+  foreach {pin net} $pins {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# The RTL ties scan_out low. Each port gets a net of its own for the stitch.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  set net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $port connect $net
+}
+
+puts "scan flops swapped: $swapped, TAP flops kept plain: $kept"
