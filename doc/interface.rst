@@ -27,9 +27,10 @@ table below.
 ==========  ======================================================================
 Reset       Behaviour
 ==========  ======================================================================
-rst_n       Both edges are synchronized to ``clk`` by two flip-flops, so the core
-            enters and leaves reset on the second ``clk`` edge after the port
-            changes. ``clk`` must run while ``rst_n`` is low.
+rst_n       Both edges are synchronized to ``clk`` by two flip-flops. The port
+            flops (``ingest_ready``, ``egress_link_up``, ``egress_valid``) follow
+            at the third ``clk`` edge after ``rst_n`` changes, and the core one
+            edge later. ``clk`` must run while ``rst_n`` is low.
 hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
             specifies. The AHB registers take it directly as a synchronous reset.
 tap_trst_n  Resets the TAP controller, its instruction register and the
@@ -145,14 +146,15 @@ credit pulse while ``egress_link_up``  ignored
 is low
 credit that would raise the count      dropped, and STATUS.CREDIT_ERROR is set
 above 64
-core reset                             ``egress_link_up`` falls at the second ``clk``
-                                       edge after ``rst_n`` falls; every credit and
-                                       any run left open are lost, and the receiver
-                                       discards that run
+core reset                             ``egress_link_up`` and ``egress_valid`` fall at
+                                       the third ``clk`` edge after ``rst_n`` falls;
+                                       every credit and any run left open are lost,
+                                       and the receiver discards that run
 =====================================  ===============================================
 
-``egress_link_up`` is low while the core is in reset and rises at the first
-``clk`` edge after the core leaves reset. A credit pulse in the first cycle in
+``egress_link_up`` is low while the core is in reset and rises at the third
+``clk`` edge after ``rst_n`` rises, together with ``ingest_ready``. The core
+leaves reset at the next edge, so both ports work from that cycle. A credit pulse in the first cycle in
 which ``egress_link_up`` is high is counted.
 
 5 Registers
@@ -221,8 +223,10 @@ into new runs. FLUSH_PENDING is high from the write until the marker is inserted
 A flush written while an earlier one is pending is merged with it if the
 earlier request has not yet crossed to the ``clk`` domain, and is otherwise
 carried out as a second marker after the first. Either way it covers every tag
-taken before the write. A flush is carried out
-whether CTRL.ENABLE is high or low.
+taken before the write. The marker is inserted whether CTRL.ENABLE is high or
+low. A slice holds at most eight sealed runs waiting for its merger, so while
+ENABLE is low a flush that finds that queue full waits in the slice, and the
+slice's ingest with it, until ENABLE is high again.
 
 Seal time is counted from the cycle in which a slice's merger takes a run to the
 cycle in which the run's last tag leaves the slice, less the cycles in which the
