@@ -21,7 +21,8 @@ hclk       hclk      2.0 ns      AHB-Lite registers
 tck        tap_tck   20 ns       TAP, MBIST control and status
 =========  ========  ==========  ===================================
 
-Each domain has its own reset, asserted low. Their behaviour is given in the
+Each domain has its own reset, asserted low. ``tap_trst_n`` must be asserted
+at power-up. Their behaviour is given in the
 table below.
 
 ==========  ======================================================================
@@ -107,8 +108,13 @@ IEEE 802.3 one (polynomial 0x04C11DB7, reflected, initial value and final XOR
 ``ingest_ready`` is low while any of the following holds: the core is in reset,
 CTRL.ENABLE is low (as seen in the ``clk`` domain), MBIST_CTRL.SELECT is high (as
 seen in the ``clk`` domain), a flush marker is being inserted, or the input
-buffer is full. ``ingest_ready`` does not depend combinationally on
-``ingest_valid``.
+buffer is full. ``ingest_ready`` is driven by a flip-flop, so it depends on no
+ingest input in the same cycle.
+
+The tags of a beat are taken in lane order, lane 0 first. Each destination's
+tags enter its runs in the order in which they were taken, so every run holds a
+consecutive stretch of its destination's tags, and a destination's runs leave in
+the order in which they were sealed.
 
 4 Egress
 ========
@@ -152,6 +158,7 @@ core reset                             ``egress_link_up`` and ``egress_valid`` f
                                        and the receiver discards that run
 =====================================  ===============================================
 
+``egress_credit`` high in consecutive cycles returns one credit in each cycle.
 ``egress_link_up`` is low while the core is in reset and rises at the third
 ``clk`` edge after ``rst_n`` rises, together with ``ingest_ready``. The core
 leaves reset at the next edge, so both ports work from that cycle. A credit pulse in the first cycle in
@@ -166,7 +173,9 @@ which ``egress_link_up`` is high is counted.
 The AHB-Lite slave answers every transfer with no wait state and an OKAY
 response. Registers are 32 bits wide at word addresses. Only word transfers
 (``ahb_hsize`` = 010) write; other sizes are ignored by writes and return the
-whole word on reads. Unmapped addresses read as zero and ignore writes. A
+whole word on reads. Unmapped addresses read as zero and ignore writes. A read at any byte address
+of a register returns the whole register, and unused bits read as zero. A read
+in the transfer after a write to the same register returns the new value. A
 transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high. ``ahb_hreadyout`` stays high during ``hresetn``, and a transfer whose
 address phase is in the first ``hclk`` cycle after ``hresetn`` rises is taken.
@@ -205,7 +214,8 @@ Bit            Meaning
 =============  ===================================================================
 CORE_READY     the core is out of reset, as seen in the hclk domain
 LINK_UP        egress_link_up, as seen in the hclk domain
-FLUSH_PENDING  a flush was requested and its marker is not yet inserted at ingest
+FLUSH_PENDING  a flush was requested and its marker is not yet inserted at ingest;
+               held in the hclk domain, so it stays high through a core reset
 BUSY           a tag taken at ingest has not yet left at egress
 CREDIT_ERROR   a credit above 64 was dropped; cleared by core reset
 =============  ===================================================================
@@ -304,8 +314,10 @@ tap_trst_n alone                                 SELECT and START clear, the ban
                                                  progress stops
 MBIST started during traffic                     allowed; stored tags are lost and
                                                  the core must be reset afterwards
-flush requested during core reset                carried out after the reset, with
-                                                 no runs open, so nothing is sent
+flush requested during core reset                carried out after the reset; it seals
+                                                 the tags taken between the reset and
+                                                 its marker, and nothing if there are
+                                                 none
 hresetn while a flush is pending                 the request is withdrawn unless its
                                                  marker was already inserted
 ===============================================  ===================================
