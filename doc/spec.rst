@@ -149,8 +149,9 @@ The interfaces between the slice units are listed below.
 Interface                Signals                                               Rule
 =======================  ====================================================  =================================================
 queue to presorter       ``head_valid[1:0]``, ``head_flush[1:0]``,             up to two entries per cycle, popped in order,
-                         ``head_dest`` (3 bits each), ``head_tag`` (64 bits    entry 1 only with entry 0, and every popped entry
-                         each), ``pop_count[1:0]``                             returns one credit
+                         ``head_select`` (one-hot destination, 8 bits each,    entry 1 only with entry 0, and every popped entry
+                         zero for a marker or an empty place), ``head_tag``    returns one credit
+                         (64 bits each), ``pop_count[1:0]``
 merger to slice egress   ``stream_valid``, ``stream_first``, ``stream_last``,  push taken in a cycle with valid and ready,
                          ``stream_lanes[1:0]``, ``stream_dest[2:0]``,          where ready means a stream credit is held
                          ``stream_key[63:0]``, ``stream_handle[63:0]``,

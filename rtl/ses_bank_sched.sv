@@ -37,14 +37,18 @@ module ses_bank_sched
   logic [PAIRS-1:0] read_hit [2];
   logic [PAIRS-1:0] ingest_hit;
 
-  // Grants: merge write, then read A, then read B, then the group write
+  // Grants: merge write, then read A, then read B, then the group write.
+  // Each grant is written from the requests alone, without the grants above
+  // it, to keep the bank pins few gates from the request registers. A
+  // request that meets a higher one on its own pair loses whether or not
+  // that one was granted, because the higher one can only lose on that pair.
   always_comb begin
     read_grant[0] = read_valid[0] && !(write_valid && read_pair[1:0] == write_pair);
     read_grant[1] = read_valid[1] && !(write_valid && read_pair[3:2] == write_pair) &&
-                    !(read_grant[0] && read_pair[3:2] == read_pair[1:0]);
+                    !(read_valid[0] && read_pair[3:2] == read_pair[1:0]);
     ingest_grant  = ingest_valid && !(write_valid && ingest_pair == write_pair) &&
-                    !(read_grant[0] && ingest_pair == read_pair[1:0]) &&
-                    !(read_grant[1] && ingest_pair == read_pair[3:2]);
+                    !(read_valid[0] && ingest_pair == read_pair[1:0]) &&
+                    !(read_valid[1] && ingest_pair == read_pair[3:2]);
   end
 
   // Bank pair p holds slot 0 of a unit in bank 2p and slot 1 in bank 2p+1

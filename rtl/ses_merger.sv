@@ -111,6 +111,7 @@ module ses_merger
   // ==========================================================================
 
   logic                    run_active;
+  logic                    run_start;
   logic [2:0]              run_dest_q;
   logic [LENGTH_BITS-1:0]  run_length_q;
   logic [23:0]             run_segments_q;
@@ -126,7 +127,7 @@ module ses_merger
 
   // A run of G groups needs ceil(log2 G) passes, at least one
   always_comb begin
-    take_groups_m1 = (run_length - 1'b1) >> GROUP_BITS;
+    take_groups_m1 = (run_length_q - 1'b1) >> GROUP_BITS;
     take_passes    = PASS_BITS'(1);
     for (int b = 1; b < LENGTH_BITS; b++) begin
       if (take_groups_m1 >= LENGTH_BITS'(1 << b)) begin
@@ -137,11 +138,22 @@ module ses_merger
 
   assign run_take = !run_active && run_valid && ctrl_enable;
 
-  // Segment starts of both areas, so a unit's place is one small add
+  // The merge state is cleared a cycle after the take, so the clears of some
+  // hundred registers start at a flop rather than at the seal queue
   always_ff @(posedge clk) begin
-    if (run_take) begin
+    if (!rst_n) begin
+      run_start <= 1'b0;
+    end else begin
+      run_start <= run_take;
+    end
+  end
+
+  // Segment starts of both areas, so a unit's place is one small add. They
+  // and the run's sizes are derived at the start, from the registered run.
+  always_ff @(posedge clk) begin
+    if (run_start) begin
       for (int index = 0; index < RUN_SEGMENTS; index++) begin
-        area_start[0][index] <= segment_start(run_segments[SEGMENT_BITS*index +: SEGMENT_BITS]);
+        area_start[0][index] <= segment_start(run_segments_q[SEGMENT_BITS*index +: SEGMENT_BITS]);
       end
     end
   end
@@ -166,7 +178,8 @@ module ses_merger
       run_dest_q     <= run_dest;
       run_length_q   <= run_length;
       run_segments_q <= run_segments;
-      run_units      <= span_t'((run_length + 1'b1) >> 1);
+    end else if (run_start) begin
+      run_units      <= span_t'((run_length_q + 1'b1) >> 1);
       run_passes     <= take_passes;
       // The run's own segments are read for the last time by the last even pass
       release_pass   <= take_passes[0] ? take_passes : take_passes - 1'b1;
@@ -233,7 +246,7 @@ module ses_merger
       emit_rest   <= '0;
       emit_units  <= '0;
       emit_base   <= '0;
-    end else if (run_take) begin
+    end else if (run_start) begin
       walk_active <= 1'b1;
       walk_pass   <= '0;
       walk_base   <= '0;
@@ -259,7 +272,7 @@ module ses_merger
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || run_take) begin
+    if (!rst_n || run_start) begin
       merge_write_ptr <= '0;
     end else if (emit_valid) begin
       merge_write_ptr <= merge_write_ptr + 1'b1;
@@ -282,7 +295,7 @@ module ses_merger
 
   always_ff @(posedge clk) begin
     for (int reader = 0; reader < 3; reader++) begin
-      if (!rst_n || run_take) begin
+      if (!rst_n || run_start) begin
         merge_read_ptr[reader] <= '0;
         merge_level[reader]    <= '0;
       end else begin
@@ -362,7 +375,7 @@ module ses_merger
     for (int side = 0; side < 2; side++) begin
       logic [MERGE_BITS-1:0] slot;
       slot = merge_read_ptr[side][MERGE_BITS-1:0];
-      if (!rst_n || run_take) begin
+      if (!rst_n || run_start) begin
         cursor_valid[side] <= 1'b0;
         cursor_pass[side]  <= '0;
         cursor_unit[side]  <= '0;
@@ -384,7 +397,7 @@ module ses_merger
   // Request register: the unit's bank pair and row, presented to the scheduler
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
-      if (!rst_n || run_take) begin
+      if (!rst_n || run_start) begin
         request_valid[side] <= 1'b0;
       end else if (request_load[side]) begin
         request_valid[side] <= 1'b1;
@@ -436,7 +449,8 @@ module ses_merger
 
   // A granted read returns two cycles later from the bank read registers
   logic [1:0]              return_valid [2];
-  logic [1:0]              return_pair  [2][2];
+  logic [1:0]              return_pair  [2];
+  logic [2:0]              return_hot   [2];
   logic [1:0]              return_pad   [2];
   logic [UNIT_DATA-1:0]    return_data  [2];
 
@@ -466,13 +480,13 @@ module ses_merger
       if (!rst_n) begin
         return_valid[side]   <= '0;
         return_pad[side]     <= '0;
-        return_pair[side][0] <= '0;
-        return_pair[side][1] <= '0;
+        return_pair[side]    <= '0;
+        return_hot[side]     <= '0;
       end else begin
         return_valid[side]   <= {return_valid[side][0], read_step[side]};
         return_pad[side]     <= {return_pad[side][0], request_pad[side]};
-        return_pair[side][1] <= return_pair[side][0];
-        return_pair[side][0] <= request_pair[side];
+        return_pair[side]    <= request_pair[side];
+        return_hot[side]     <= 3'b001 << return_pair[side];
       end
     end
   end
@@ -482,7 +496,11 @@ module ses_merger
   // keep the bank pair select out of the head compare.
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      return_data[side] = bank_read_data[UNIT_DATA*return_pair[side][1] +: UNIT_DATA];
+      return_data[side] = '0;
+      for (int pair = 0; pair < 3; pair++) begin
+        return_data[side] |= {UNIT_DATA{return_hot[side][pair]}} &
+                             bank_read_data[UNIT_DATA*pair +: UNIT_DATA];
+      end
       fifo_push[side]   = return_valid[side][1];
       store_empty[side] = store_count[side] == '0;
       head_load[side]   = fifo_pop[side] || !head_ready[side];
@@ -560,12 +578,24 @@ module ses_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      if (head_load[side]) begin
-        head_data[side] <= follow_data[side];
-      end
+  // Head registers on gated clocks, so the late load does not fan out to
+  // every bit
+  for (genvar side = 0; side < 2; side++) begin : g_head
+    logic                 head_clk;
+    logic [UNIT_DATA-1:0] data;
+
+    ses_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load[side]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      data <= follow_data[side];
     end
+
+    assign head_data[side] = data;
   end
 
   // ==========================================================================
@@ -646,7 +676,7 @@ module ses_merger
   always_ff @(posedge clk) begin
     logic [MERGE_BITS-1:0] slot;
     slot = merge_read_ptr[2][MERGE_BITS-1:0];
-    if (!rst_n || run_take) begin
+    if (!rst_n || run_start) begin
       select_loaded   <= 1'b0;
       select_done     <= 1'b0;
       select_first    <= 1'b0;
@@ -1017,6 +1047,7 @@ module ses_merger
 
   logic                    out_valid;
   logic                    out_stream;
+  logic                    out_write;
   logic                    out_first;
   logic                    out_last;
   logic                    out_single;
@@ -1085,7 +1116,7 @@ module ses_merger
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || run_take) begin
+    if (!rst_n || run_start) begin
       out_unit      <= '0;
       out_pass      <= '0;
       produce_place <= area_start[1][0];
@@ -1106,18 +1137,21 @@ module ses_merger
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_stream <= 1'b0;
+      out_write  <= 1'b0;
       out_first  <= 1'b0;
       out_last   <= 1'b0;
       out_single <= 1'b0;
     end else if (out_free && hold_valid) begin
       out_valid  <= 1'b1;
       out_stream <= 1'b1;
+      out_write  <= 1'b0;
       out_first  <= hold_first;
       out_last   <= hold_last;
       out_single <= hold_single;
     end else if (out_free) begin
       out_valid  <= produce;
       out_stream <= produce_stream;
+      out_write  <= produce && !produce_stream;
       out_first  <= out_unit == '0;
       out_last   <= produce_end_of_pass;
       out_single <= produce_pad;
@@ -1125,12 +1159,24 @@ module ses_merger
   end
 
   always_ff @(posedge clk) begin
-    if (out_free && hold_valid) begin
-      out_data <= hold_data;
-    end else if (out_free && produce) begin
-      out_data <= produce_data;
+    if (out_free && !hold_valid && produce) begin
       {out_pair, out_row} <= produce_place;
     end
+  end
+
+  // Output data on a gated clock, so the late produce decision only enables
+  // the gate
+  logic out_clk;
+
+  ses_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free && (hold_valid || produce)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= hold_valid ? hold_data : produce_data;
   end
 
   // Hold register
@@ -1150,7 +1196,8 @@ module ses_merger
     hold_data   <= produce_data;
   end
 
-  assign write_valid   = out_valid && !out_stream;
+  // The bank write request has a flop of its own, as it leads the grants
+  assign write_valid   = out_write;
   assign write_pair    = out_pair;
   assign write_row     = out_row;
   assign write_data    = out_data;
@@ -1181,7 +1228,7 @@ module ses_merger
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || run_take) begin
+    if (!rst_n || run_start) begin
       done_pass  <= '0;
       done_units <= '0;
     end else begin
@@ -1201,7 +1248,7 @@ module ses_merger
                          (select_done || (select_loaded && select_pass >= release_pass));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || run_take) begin
+    if (!rst_n || run_start) begin
       released <= 1'b0;
     end else if (release_ready) begin
       released <= 1'b1;

@@ -12,7 +12,7 @@ module ses_presorter
   // Queue head, two entries
   input  logic [1:0]   head_valid,
   input  logic [1:0]   head_flush,
-  input  logic [5:0]   head_dest,
+  input  logic [15:0]  head_select,
   input  logic [127:0] head_tag,
   output logic [1:0]   pop_count,
 
@@ -107,41 +107,55 @@ module ses_presorter
   logic                    slot_load [DESTS][GROUP_SIZE];
   logic [TAG_BITS-1:0]     even_tag [DESTS];
   logic [TAG_BITS-1:0]     odd_tag  [DESTS];
-  logic [2:0]              dest0;
-  logic [2:0]              dest1;
+  logic [DESTS-1:0]        select0;
+  logic [DESTS-1:0]        select1;
+  logic [DESTS-1:0]        full;
+  logic [DESTS-1:0]        room_two;
+  logic [COUNT_BITS-1:0]   fill_next [DESTS];
+  logic [DESTS-1:0]        take0;
+  logic [DESTS-1:0]        take1;
+  logic [DESTS-1:0]        fits1;
   logic                    accept0;
   logic                    accept1;
   logic                    flushing;
   logic                    marker_pop;
   logic [DESTS-1:0]        collector_take;
 
-  assign dest0 = head_dest[2:0];
-  assign dest1 = head_dest[5:3];
 
   // The marker stops intake; tags ahead of it are already in the collectors
-  assign flushing = head_valid[0] && head_flush[0];
+  assign flushing = head_flush[0];
 
+  // One-hot destinations of the two head entries, zero for an empty entry
+  // or a marker
+  assign select0 = head_select[0 +: DESTS];
+  assign select1 = head_select[DESTS +: DESTS];
+
+  // Intake is decided per destination from the full and room flags, not
+  // from the fill counts. Both entries go to one destination when it takes
+  // both, which each destination sees from its own selects.
   always_comb begin
-    accept0 = head_valid[0] && !head_flush[0] && fill[dest0] != COUNT_BITS'(GROUP_SIZE);
-    accept1 = accept0 && head_valid[1] && !head_flush[1];
-    if (dest1 == dest0) begin
-      accept1 = accept1 && (fill[dest0] <= COUNT_BITS'(GROUP_SIZE - 2));
-    end else begin
-      accept1 = accept1 && fill[dest1] != COUNT_BITS'(GROUP_SIZE);
+    for (int dest = 0; dest < DESTS; dest++) begin
+      take0[dest] = select0[dest] && !full[dest];
     end
+    accept0 = |take0;
+    for (int dest = 0; dest < DESTS; dest++) begin
+      fits1[dest] = select1[dest] && (select0[dest] ? room_two[dest] : !full[dest]);
+      take1[dest] = accept0 && fits1[dest];
+    end
+    accept1 = accept0 && (|fits1);
   end
 
-  assign pop_count = marker_pop ? 2'd1 : {accept1, accept0 && !accept1};
+  assign pop_count = {accept1, marker_pop || (accept0 && !(|fits1))};
 
   always_comb begin
     for (int dest = 0; dest < DESTS; dest++) begin
       for (int slot = 0; slot < GROUP_SIZE; slot++) begin
         logic hit0;
         logic hit1;
-        hit0 = accept0 && dest0 == 3'(dest) && fill[dest] == COUNT_BITS'(slot);
-        hit1 = accept1 && dest1 == 3'(dest) &&
-               ((dest1 == dest0) ? (fill[dest] + 1'b1 == COUNT_BITS'(slot))
-                                 : (fill[dest] == COUNT_BITS'(slot)));
+        hit0 = take0[dest] && fill[dest] == COUNT_BITS'(slot);
+        hit1 = take1[dest] &&
+               (take0[dest] ? (fill[dest] + 1'b1 == COUNT_BITS'(slot))
+                            : (fill[dest] == COUNT_BITS'(slot)));
         slot_load[dest][slot] = hit0 || hit1;
       end
     end
@@ -151,10 +165,10 @@ module ses_presorter
   // destination needs one input select per parity, not one per slot
   always_comb begin
     for (int dest = 0; dest < DESTS; dest++) begin
-      even_tag[dest] = (dest0 == 3'(dest) && !fill[dest][0]) ? head_tag[0 +: TAG_BITS]
-                                                             : head_tag[TAG_BITS +: TAG_BITS];
-      odd_tag[dest]  = (dest0 == 3'(dest) && fill[dest][0])  ? head_tag[0 +: TAG_BITS]
-                                                             : head_tag[TAG_BITS +: TAG_BITS];
+      even_tag[dest] = (select0[dest] && !fill[dest][0]) ? head_tag[0 +: TAG_BITS]
+                                                         : head_tag[TAG_BITS +: TAG_BITS];
+      odd_tag[dest]  = (select0[dest] && fill[dest][0])  ? head_tag[0 +: TAG_BITS]
+                                                         : head_tag[TAG_BITS +: TAG_BITS];
     end
   end
 
@@ -179,13 +193,22 @@ module ses_presorter
     end
   end
 
+  always_comb begin
+    for (int dest = 0; dest < DESTS; dest++) begin
+      fill_next[dest] = fill[dest] + COUNT_BITS'(take0[dest]) + COUNT_BITS'(take1[dest]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int dest = 0; dest < DESTS; dest++) begin
       if (!rst_n || collector_take[dest]) begin
-        fill[dest] <= '0;
+        fill[dest]     <= '0;
+        full[dest]     <= 1'b0;
+        room_two[dest] <= 1'b1;
       end else begin
-        fill[dest] <= fill[dest] + COUNT_BITS'(accept0 && dest0 == 3'(dest))
-                                 + COUNT_BITS'(accept1 && dest1 == 3'(dest));
+        fill[dest]     <= fill_next[dest];
+        full[dest]     <= fill_next[dest] == COUNT_BITS'(GROUP_SIZE);
+        room_two[dest] <= fill_next[dest] <= COUNT_BITS'(GROUP_SIZE - 2);
       end
     end
   end
@@ -204,31 +227,63 @@ module ses_presorter
   logic [2:0]              sort_dest;
   logic [COUNT_BITS-1:0]   sort_count;
   logic [TAG_BITS-1:0]     sort_tag [GROUP_SIZE];
-  logic [GROUP_SIZE-1:0]   sort_pad;
-  logic [HALF-1:0]         sort_swap;
-  logic [HALF-1:0]         next_swap;
+  logic                    sort_pad [GROUP_SIZE];
+  logic [GROUP_BITS-1:0]   sort_move [GROUP_SIZE];
+  logic [GROUP_BITS-1:0]   next_move [GROUP_SIZE];
   logic                    sort_load;
+  logic                    sort_busy_next;
   logic                    sort_handoff;
+  logic [DESTS-1:0]        take_next;
+  logic [DESTS-1:0]        take_select;
   logic [2:0]              take_dest;
-  logic                    take_found;
+  logic [COUNT_BITS-1:0]   take_fill;
+  logic [TAG_BITS-1:0]     take_tag [GROUP_SIZE];
 
-  // Lowest destination whose collector is ready
+  // Lowest destination whose collector is ready, registered one-hot with the
+  // load itself. It is a cycle old when used, which is safe because a
+  // collector only fills up until it is taken.
   always_comb begin
-    take_found = 1'b0;
-    take_dest  = '0;
+    take_next = '0;
     for (int dest = DESTS - 1; dest >= 0; dest--) begin
       if (fill[dest] == COUNT_BITS'(GROUP_SIZE) || (flushing && fill[dest] != '0)) begin
-        take_found = 1'b1;
-        take_dest  = 3'(dest);
+        take_next       = '0;
+        take_next[dest] = 1'b1;
       end
     end
   end
 
-  assign sort_load = take_found && !sort_busy;
+  assign sort_busy_next = sort_load || (sort_busy && !sort_handoff);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_select <= '0;
+      sort_load   <= 1'b0;
+    end else begin
+      take_select <= take_next;
+      sort_load   <= (|take_next) && !sort_busy_next;
+    end
+  end
+
+  always_comb begin
+    take_dest = '0;
+    take_fill = '0;
+    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+      take_tag[slot] = '0;
+    end
+    for (int dest = 0; dest < DESTS; dest++) begin
+      if (take_select[dest]) begin
+        take_dest = take_dest | 3'(dest);
+        take_fill = take_fill | fill[dest];
+        for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+          take_tag[slot] = take_tag[slot] | slot_tag[dest][slot];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int dest = 0; dest < DESTS; dest++) begin
-      collector_take[dest] = sort_load && take_dest == 3'(dest);
+      collector_take[dest] = sort_load && take_select[dest];
     end
   end
 
@@ -241,18 +296,25 @@ module ses_presorter
     end
   end
 
+  // Each slot of a swapped pair takes its partner, at distance 2^bit
   always_comb begin
-    next_swap = '0;
+    logic swap;
+    swap = 1'b0;
+    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+      next_move[slot] = '0;
+    end
     for (int stage = 0; stage < STAGES; stage++) begin
       for (int unit = 0; unit < HALF; unit++) begin
         if (sort_stage == STAGE_BITS'(stage)) begin
           if ((pair_low(stage, unit) & stage_block(stage)) == 0) begin
-            next_swap[unit] = sort_order[pair_low(stage, unit)] >
-                              sort_order[pair_low(stage, unit) + stage_span(stage)];
+            swap = sort_order[pair_low(stage, unit)] >
+                   sort_order[pair_low(stage, unit) + stage_span(stage)];
           end else begin
-            next_swap[unit] = sort_order[pair_low(stage, unit)] <
-                              sort_order[pair_low(stage, unit) + stage_span(stage)];
+            swap = sort_order[pair_low(stage, unit)] <
+                   sort_order[pair_low(stage, unit) + stage_span(stage)];
           end
+          next_move[pair_low(stage, unit)][$clog2(stage_span(stage))]                     = swap;
+          next_move[pair_low(stage, unit) + stage_span(stage)][$clog2(stage_span(stage))] = swap;
         end
       end
     end
@@ -266,17 +328,15 @@ module ses_presorter
       sort_stage <= '0;
       sort_dest  <= '0;
       sort_count <= '0;
-      sort_swap  <= '0;
     end else if (sort_load) begin
       sort_busy  <= 1'b1;
       sort_apply <= 1'b0;
       sort_done  <= 1'b0;
       sort_stage <= '0;
       sort_dest  <= take_dest;
-      sort_count <= fill[take_dest];
+      sort_count <= take_fill;
     end else if (sort_busy && !sort_done) begin
       sort_apply <= !sort_apply;
-      sort_swap  <= next_swap;
       if (sort_apply) begin
         sort_stage <= sort_stage + 1'b1;
         sort_done  <= sort_stage == STAGE_BITS'(STAGES - 1);
@@ -287,25 +347,53 @@ module ses_presorter
     end
   end
 
+  // Moves are registered in the compare cycle and cleared for the next one,
+  // so the exchange mux is selected from flops only
   always_ff @(posedge clk) begin
-    if (sort_load) begin
-      for (int slot = 0; slot < GROUP_SIZE; slot++) begin
-        sort_tag[slot] <= slot_tag[take_dest][slot];
-        sort_pad[slot] <= COUNT_BITS'(slot) >= fill[take_dest];
-      end
-    end else if (sort_busy && sort_apply) begin
-      for (int stage = 0; stage < STAGES; stage++) begin
-        for (int unit = 0; unit < HALF; unit++) begin
-          if (sort_stage == STAGE_BITS'(stage) && sort_swap[unit]) begin
-            sort_tag[pair_low(stage, unit)]                     <= sort_tag[pair_low(stage, unit) + stage_span(stage)];
-            sort_tag[pair_low(stage, unit) + stage_span(stage)] <= sort_tag[pair_low(stage, unit)];
-            sort_pad[pair_low(stage, unit)]                     <= sort_pad[pair_low(stage, unit) + stage_span(stage)];
-            sort_pad[pair_low(stage, unit) + stage_span(stage)] <= sort_pad[pair_low(stage, unit)];
-          end
-        end
+    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+      if (!rst_n || !sort_busy || sort_done || sort_apply) begin
+        sort_move[slot] <= '0;
+      end else begin
+        sort_move[slot] <= next_move[slot];
       end
     end
   end
+
+  // Sort slots are clocked only to load or to exchange. A moving slot takes
+  // its partner, any other clocked slot takes the collector.
+  for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_sort_slot
+    logic                sort_clk;
+    logic                moving;
+    logic [TAG_BITS-1:0] tag;
+    logic                pad;
+
+    assign moving = |sort_move[slot];
+
+    ses_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sort_load || moving),
+      .test_enable (scan_en),
+      .gated_clk   (sort_clk)
+    );
+
+    always_ff @(posedge sort_clk) begin
+      if (moving) begin
+        for (int bit_index = 0; bit_index < GROUP_BITS; bit_index++) begin
+          if (sort_move[slot][bit_index]) begin
+            tag <= sort_tag[slot ^ (1 << bit_index)];
+            pad <= sort_pad[slot ^ (1 << bit_index)];
+          end
+        end
+      end else begin
+        tag <= take_tag[slot];
+        pad <= COUNT_BITS'(slot) >= take_fill;
+      end
+    end
+
+    assign sort_tag[slot] = tag;
+    assign sort_pad[slot] = pad;
+  end
+
 
   // ==========================================================================
   // Sorted-group write buffer
@@ -313,8 +401,10 @@ module ses_presorter
 
   typedef enum logic [2:0] {
     WRITE_IDLE,
+    WRITE_LOOKUP,
     WRITE_ALLOC,
     WRITE_PLACE,
+    WRITE_SPLIT,
     WRITE_UNITS,
     WRITE_COMMIT
   } write_state_t;
@@ -326,19 +416,17 @@ module ses_presorter
   logic [UNIT_BITS:0]      write_unit;
   logic [UNIT_BITS:0]      write_units;
   logic [LENGTH_BITS-2:0]  write_half;
-  logic [2:0]              write_allocated;
+  logic                    write_need;
   logic [SEGMENT_BITS-1:0] write_segment;
-  logic [1:0]              start_pair;
-  logic [ROW_BITS-1:0]     start_row;
-  logic [4:0]              place_step;
+  logic [SEGMENT_BITS+OFFSET_BITS-1:0] write_place;
+  logic [1:0]              write_pair;
+  logic [ROW_BITS-1:0]     write_row;
 
   // Sweep of the flush seals, one destination a cycle
   logic                    seal_sweep;
   logic [3:0]              seal_dest;
 
   assign sort_handoff    = sort_done && write_state == WRITE_IDLE;
-  assign write_half      = open_length[LENGTH_BITS*write_dest + 1 +: LENGTH_BITS-1];
-  assign write_allocated = open_allocated[3*write_dest +: 3];
   assign write_segment   = open_segments[(RUN_SEGMENTS*write_dest + 32'(write_half[5:4]))*SEGMENT_BITS +: SEGMENT_BITS];
 
   always_ff @(posedge clk) begin
@@ -348,33 +436,55 @@ module ses_presorter
       write_count <= '0;
       write_unit  <= '0;
       write_units <= '0;
-      start_pair  <= '0;
-      start_row   <= '0;
+      write_half  <= '0;
+      write_need  <= 1'b0;
+      write_place <= '0;
+      write_pair  <= '0;
+      write_row   <= '0;
     end else begin
       case (write_state)
         WRITE_IDLE: begin
           if (sort_handoff) begin
-            write_state <= WRITE_ALLOC;
+            write_state <= WRITE_LOOKUP;
             write_dest  <= sort_dest;
             write_count <= sort_count;
             write_units <= (UNIT_BITS+1)'((sort_count + 1'b1) >> 1);
             write_unit  <= '0;
           end
         end
+        // The run's length and segment count are registered before the
+        // allocation, so the allocation request starts at flops
+        WRITE_LOOKUP: begin
+          write_state <= WRITE_ALLOC;
+          write_half  <= open_length[LENGTH_BITS*write_dest + 1 +: LENGTH_BITS-1];
+          write_need  <= open_allocated[3*write_dest +: 3] ==
+                         open_length[LENGTH_BITS*write_dest + 1 + OFFSET_BITS +: 3];
+        end
         // A destination without a free segment waits here, which stalls intake
         WRITE_ALLOC: begin
-          if (write_allocated != write_half[6:4] || alloc_grant) begin
+          if (!write_need || alloc_grant) begin
             write_state <= WRITE_PLACE;
           end
         end
+        // Groups start on a group boundary, so a group never crosses a segment
         WRITE_PLACE: begin
+          write_state <= WRITE_SPLIT;
+          write_place <= {write_segment, write_half[OFFSET_BITS-1:0]};
+        end
+        WRITE_SPLIT: begin
           write_state <= WRITE_UNITS;
-          start_row   <= ROW_BITS'((SEGMENT_BITS+OFFSET_BITS)'({write_segment, {OFFSET_BITS{1'b0}}}) / 3);
-          start_pair  <= 2'(write_segment % 3);
+          write_pair  <= 2'(write_place % 3);
+          write_row   <= ROW_BITS'(write_place / 3);
         end
         WRITE_UNITS: begin
           if (ingest_grant) begin
             write_unit <= write_unit + 1'b1;
+            if (write_pair == 2'd2) begin
+              write_pair <= 2'd0;
+              write_row  <= write_row + 1'b1;
+            end else begin
+              write_pair <= write_pair + 1'b1;
+            end
             if (write_unit + 1'b1 == write_units) begin
               write_state <= WRITE_COMMIT;
             end
@@ -408,15 +518,42 @@ module ses_presorter
     end
   end
 
-  assign alloc_valid = write_state == WRITE_ALLOC && write_allocated == write_half[6:4];
+  // Bank write data register, loaded with the next unit before each write,
+  // so the bank pins see flops and not the unit select of the buffer
+  logic                 write_data_clk;
+  logic                 write_data_load;
+  logic [UNIT_BITS-1:0] next_unit;
+  logic [127:0]         write_data;
+
+  assign write_data_load = write_state == WRITE_SPLIT ||
+                           (write_state == WRITE_UNITS && ingest_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_state == WRITE_PLACE) begin
+      next_unit <= '0;
+    end else if (write_data_load) begin
+      next_unit <= next_unit + 1'b1;
+    end
+  end
+
+  ses_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= {write_tag[2*next_unit + 1], write_tag[2*next_unit]};
+  end
+
+  assign alloc_valid = write_state == WRITE_ALLOC && write_need;
   assign alloc_dest  = write_dest;
 
-  // Groups start on a group boundary, so a group never crosses a segment
-  assign place_step  = 5'(start_pair) + 5'(write_half[OFFSET_BITS-1:0]) + 5'(write_unit);
   assign ingest_valid = write_state == WRITE_UNITS;
-  assign ingest_pair  = 2'(place_step % 3);
-  assign ingest_row   = start_row + ROW_BITS'(place_step / 3);
-  assign ingest_data  = {write_tag[2*write_unit[UNIT_BITS-1:0] + 1], write_tag[2*write_unit[UNIT_BITS-1:0]]};
+  assign ingest_pair  = write_pair;
+  assign ingest_row   = write_row;
+  assign ingest_data  = write_data;
 
   // ==========================================================================
   // Commits and flush seals
@@ -433,21 +570,27 @@ module ses_presorter
     end
   end
 
-  // The marker leaves the queue once every open run is sealed
-  assign marker_pop = flushing && !seal_sweep && seal_dest == 4'(DESTS);
+  // The marker leaves the queue once every open run is sealed. The end of
+  // the sweep is kept in a flop of its own, as the pop is in the queue loop.
+  logic sweep_done;
+
+  assign marker_pop = flushing && sweep_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seal_sweep <= 1'b0;
       seal_dest  <= '0;
+      sweep_done <= 1'b0;
     end else if (marker_pop) begin
       seal_dest  <= '0;
+      sweep_done <= 1'b0;
     end else if (!seal_sweep) begin
       seal_sweep <= flushing && collectors_empty && !sort_busy && write_state == WRITE_IDLE &&
                     seal_dest == '0;
     end else if (commit_ready) begin
       seal_dest  <= seal_dest + 1'b1;
       seal_sweep <= seal_dest != 4'(DESTS - 1);
+      sweep_done <= seal_dest == 4'(DESTS - 1);
     end
   end
 

@@ -93,7 +93,9 @@ module ses_run_table
     end
   end
 
-  assign alloc_grant = alloc_valid && next_free_valid && !commit_valid;
+  logic                    pending_valid;
+
+  assign alloc_grant = alloc_valid && next_free_valid && !commit_valid && !pending_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,20 +116,40 @@ module ses_run_table
   logic [LENGTH_BITS-1:0]  length    [DESTS];
   logic [2:0]              allocated [DESTS];
   logic [SEGMENT_BITS-1:0] segments  [DESTS][RUN_SEGMENTS];
-  logic [LENGTH_BITS-1:0]  commit_length;
+  logic [2:0]              pending_dest;
+  logic [LENGTH_BITS-1:0]  pending_length;
+  logic                    pending_seal;
   logic                    seal;
 
-  assign commit_length = length[commit_dest] + LENGTH_BITS'(commit_tags);
-  assign seal          = commit_valid && commit_ready && commit_length != '0 &&
-                         (commit_seal || commit_length == LENGTH_BITS'(RUN_TAGS));
+  // A commit is registered here and applied in the next cycle, so no seal
+  // decision is made from the presorter's state in the cycle it commits.
+  // Two commits to one destination are always further apart than that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= commit_valid && commit_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid && commit_ready) begin
+      pending_dest   <= commit_dest;
+      pending_length <= length[commit_dest] + LENGTH_BITS'(commit_tags);
+      pending_seal   <= commit_seal;
+    end
+  end
+
+  assign seal = pending_valid && pending_length != '0 &&
+                (pending_seal || pending_length == LENGTH_BITS'(RUN_TAGS));
 
   always_ff @(posedge clk) begin
     for (int dest = 0; dest < DESTS; dest++) begin
       if (!rst_n) begin
         length[dest]    <= '0;
         allocated[dest] <= '0;
-      end else if (commit_valid && commit_ready && commit_dest == 3'(dest)) begin
-        length[dest] <= seal ? '0 : commit_length;
+      end else if (pending_valid && pending_dest == 3'(dest)) begin
+        length[dest] <= seal ? '0 : pending_length;
         if (seal) begin
           allocated[dest] <= '0;
         end
@@ -166,14 +188,16 @@ module ses_run_table
 
   always_comb begin
     sealed_run = '0;
-    sealed_run[RUN_BITS-1 -: 3] = commit_dest;
-    sealed_run[RUN_SEGMENTS*SEGMENT_BITS +: LENGTH_BITS] = commit_length;
+    sealed_run[RUN_BITS-1 -: 3] = pending_dest;
+    sealed_run[RUN_SEGMENTS*SEGMENT_BITS +: LENGTH_BITS] = pending_length;
     for (int index = 0; index < RUN_SEGMENTS; index++) begin
-      sealed_run[SEGMENT_BITS*index +: SEGMENT_BITS] = segments[commit_dest][index];
+      sealed_run[SEGMENT_BITS*index +: SEGMENT_BITS] = segments[pending_dest][index];
     end
   end
 
-  assign commit_ready = (queue_write_ptr - queue_read_ptr) != (QUEUE_BITS+1)'(QUEUE_DEPTH);
+  // A pending commit may still take the last free entry
+  assign commit_ready = (queue_write_ptr - queue_read_ptr) + (QUEUE_BITS+1)'(pending_valid) <
+                        (QUEUE_BITS+1)'(QUEUE_DEPTH);
   assign run_valid    = queue_write_ptr != queue_read_ptr;
 
   always_ff @(posedge clk) begin

@@ -97,6 +97,10 @@ module ses_seal_monitor
   count_t     seal_count;
   count_t     seal_final;
   logic       run_end;
+  logic       seal_done;
+  count_t     seal_last;
+  logic       wait_done;
+  count_t     wait_last;
 
   assign run_end    = timing && last_beat_q;
   assign seal_final = saturating_add(seal_count, !stalled_q);
@@ -111,17 +115,32 @@ module ses_seal_monitor
       if (take_q) begin
         timing     <= 1'b1;
         seal_count <= '0;
-        if (wait_count[take_slot_q] > seal_wait_max) begin
-          seal_wait_max <= wait_count[take_slot_q];
-        end
       end else if (run_end) begin
         timing <= 1'b0;
-        if (saturating_add(seal_final, 1'b1) > seal_max) begin
-          seal_max <= saturating_add(seal_final, 1'b1);
-        end
       end else if (timing) begin
         seal_count <= seal_final;
       end
+      if (seal_done && seal_last > seal_max) begin
+        seal_max <= seal_last;
+      end
+      if (wait_done && wait_last > seal_wait_max) begin
+        seal_wait_max <= wait_last;
+      end
+    end
+  end
+
+  // Each maximum is taken a cycle after its count ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seal_done <= 1'b0;
+      seal_last <= '0;
+      wait_done <= 1'b0;
+      wait_last <= '0;
+    end else begin
+      seal_done <= run_end;
+      seal_last <= saturating_add(seal_final, 1'b1);
+      wait_done <= take_q;
+      wait_last <= wait_count[take_slot_q];
     end
   end
 

@@ -107,7 +107,7 @@ module ses_slice
 
   logic [1:0]   head_valid;
   logic [1:0]   head_flush;
-  logic [5:0]   head_dest;
+  logic [15:0]  head_select;
   logic [127:0] head_tag;
   logic [1:0]   pop_count;
 
@@ -130,7 +130,7 @@ module ses_slice
     .ingest_credit_out (ingest_credit_out),
     .head_valid        (head_valid),
     .head_flush        (head_flush),
-    .head_dest         (head_dest),
+    .head_select       (head_select),
     .head_tag          (head_tag),
     .pop_count         (pop_count)
   );
@@ -163,7 +163,7 @@ module ses_slice
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_flush     (head_flush),
-    .head_dest      (head_dest),
+    .head_select    (head_select),
     .head_tag       (head_tag),
     .pop_count      (pop_count),
     .open_length    (open_length),

@@ -29,7 +29,7 @@ module ses_slice_ingest
   // Queue head to the presorter
   output logic [1:0]   head_valid,
   output logic [1:0]   head_flush,
-  output logic [5:0]   head_dest,
+  output logic [15:0]  head_select,
   output logic [127:0] head_tag,
   input  logic [1:0]   pop_count
 );
@@ -40,6 +40,13 @@ module ses_slice_ingest
     logic [2:0]          dest;
     logic [TAG_BITS-1:0] tag;
   } queue_entry_t;
+
+  // Head fields that decide a pop: the marker bit and the one-hot
+  // destination of a tag, zero for a marker or an empty place
+  typedef struct packed {
+    logic                       flush;
+    logic [DESTS_PER_SLICE-1:0] select;
+  } head_entry_t;
 
   logic [3:0]            beat_valid;
   logic                  beat_flush;
@@ -58,20 +65,30 @@ module ses_slice_ingest
   logic [1:0]            write_count;
 
   logic [3:0]            write_ptr;
-  logic [3:0]            read_ptr;
-  logic [3:0]            read_ptr_plus1;
   logic [4:0]            count;
   logic [3:0]            write_ptr_next;
-  logic [3:0]            read_ptr_next;
   logic [4:0]            count_next;
   logic                  has_one;
   logic                  has_two;
+  logic                  has_one_next;
+  logic                  has_two_next;
+  logic [4:0]            count_step  [5];
+  logic [4:0]            count_after [3];
+  logic [2:0]            one_after;
+  logic [2:0]            two_after;
 
   logic [SLICE_QUEUE_DEPTH-1:0] entry_enable;
   logic [SLICE_QUEUE_DEPTH-1:0] entry_clk;
   queue_entry_t                 entry [SLICE_QUEUE_DEPTH];
-  queue_entry_t                 head0;
-  queue_entry_t                 head1;
+  logic [SLICE_QUEUE_DEPTH-1:0] first_select;
+  logic [SLICE_QUEUE_DEPTH-1:0] second_select;
+  logic [SLICE_QUEUE_DEPTH-1:0] third_select;
+  logic [SLICE_QUEUE_DEPTH-1:0] fourth_select;
+  logic [TAG_BITS-1:0]          first_tag;
+  logic [TAG_BITS-1:0]          second_tag;
+  head_entry_t                  head0;
+  head_entry_t                  head1;
+  head_entry_t                  candidate [4];
 
   // Broadcast register, also the forward to the east
   always_ff @(posedge clk) begin
@@ -133,25 +150,49 @@ module ses_slice_ingest
   assign write_count = {write1, write0 & ~write1};
 
   // Pointers and fill count
+  // The count moves by -2 to +2. Every outcome is prepared from the count
+  // register, the write count picks three of them and the late pop one.
   assign write_ptr_next = write_ptr + {2'b00, write_count};
-  assign read_ptr_next  = read_ptr + {2'b00, pop_count};
-  assign count_next     = count + {3'b000, write_count} - {3'b000, pop_count};
+
+  always_comb begin
+    logic [4:0] step_one;
+    logic [4:0] step_two;
+    for (int step = 0; step < 5; step++) begin
+      count_step[step] = count + 5'(step) - 5'd2;
+      step_one[step]   = count + 5'(step) > 5'd2;
+      step_two[step]   = count + 5'(step) > 5'd3;
+    end
+    for (int pop = 0; pop < 3; pop++) begin
+      count_after[pop] = count_step[2 + write_count - pop];
+      one_after[pop]   = step_one[2 + write_count - pop];
+      two_after[pop]   = step_two[2 + write_count - pop];
+    end
+  end
+
+  assign count_next   = pop_count[1] ? count_after[2] : (pop_count[0] ? count_after[1] : count_after[0]);
+  assign has_one_next = pop_count[1] ? one_after[2] : (pop_count[0] ? one_after[1] : one_after[0]);
+  assign has_two_next = pop_count[1] ? two_after[2] : (pop_count[0] ? two_after[1] : two_after[0]);
+
+  // The pop fields of the first two entries are also held in the head
+  // registers. The array is read by a one-hot pointer to the first entry,
+  // rotated for the places behind it.
+  assign second_select = {first_select[SLICE_QUEUE_DEPTH-2:0], first_select[SLICE_QUEUE_DEPTH-1]};
+  assign third_select  = {first_select[SLICE_QUEUE_DEPTH-3:0], first_select[SLICE_QUEUE_DEPTH-1 -: 2]};
+  assign fourth_select = {first_select[SLICE_QUEUE_DEPTH-4:0], first_select[SLICE_QUEUE_DEPTH-1 -: 3]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr      <= 4'd0;
-      read_ptr       <= 4'd0;
-      read_ptr_plus1 <= 4'd1;
-      count          <= 5'd0;
-      has_one        <= 1'b0;
-      has_two        <= 1'b0;
+      write_ptr     <= 4'd0;
+      first_select  <= SLICE_QUEUE_DEPTH'(1);
+      count         <= 5'd0;
+      has_one       <= 1'b0;
+      has_two       <= 1'b0;
     end else begin
-      write_ptr      <= write_ptr_next;
-      read_ptr       <= read_ptr_next;
-      read_ptr_plus1 <= read_ptr_next + 4'd1;
-      count          <= count_next;
-      has_one        <= (count_next != 5'd0);
-      has_two        <= (count_next[4:1] != 4'd0);
+      write_ptr     <= write_ptr_next;
+      first_select  <= pop_count[1] ? third_select : (pop_count[0] ? second_select : first_select);
+      count         <= count_next;
+      has_one       <= has_one_next;
+      has_two       <= has_two_next;
     end
   end
 
@@ -176,14 +217,54 @@ module ses_slice_ingest
     assign entry[e] = stored;
   end
 
-  // Queue head
-  assign head0 = entry[read_ptr];
-  assign head1 = entry[read_ptr_plus1];
+  // Head candidates, the first four stored places. An entry written in this
+  // cycle reaches the head registers a cycle later, which keeps the lane
+  // logic out of the pop loop.
+  function automatic head_entry_t stored_fields(input queue_entry_t stored);
+    head_entry_t fields;
+    fields.flush  = stored.flush;
+    fields.select = stored.flush ? '0 : DESTS_PER_SLICE'(1) << stored.dest;
+    return fields;
+  endfunction
 
-  assign head_valid = {has_two, has_one};
-  assign head_flush = {has_two & head1.flush, has_one & head0.flush};
-  assign head_dest  = {head1.dest, head0.dest};
-  assign head_tag   = {head1.tag, head0.tag};
+  always_comb begin
+    queue_entry_t place [4];
+    for (int k = 0; k < 4; k++) begin
+      place[k] = '0;
+    end
+    for (int e = 0; e < SLICE_QUEUE_DEPTH; e++) begin
+      place[0] = place[0] | (entry[e] & {$bits(queue_entry_t){first_select[e]}});
+      place[1] = place[1] | (entry[e] & {$bits(queue_entry_t){second_select[e]}});
+      place[2] = place[2] | (entry[e] & {$bits(queue_entry_t){third_select[e]}});
+      place[3] = place[3] | (entry[e] & {$bits(queue_entry_t){fourth_select[e]}});
+    end
+    for (int k = 0; k < 4; k++) begin
+      candidate[k] = (count > 5'(k)) ? stored_fields(place[k]) : '0;
+    end
+  end
+
+  // Head registers, refilled after every pop
+  always_ff @(posedge clk) begin
+    head0 <= pop_count[1] ? candidate[2] : (pop_count[0] ? candidate[1] : candidate[0]);
+    head1 <= pop_count[1] ? candidate[3] : (pop_count[0] ? candidate[2] : candidate[1]);
+  end
+
+  // An empty or not yet loaded place holds neither a marker nor a
+  // destination. The valid bits tell that the queue holds entries.
+  assign head_valid  = {has_two, has_one};
+  assign head_flush  = {head1.flush, head0.flush};
+  assign head_select = {head1.select, head0.select};
+  assign head_tag    = {second_tag, first_tag};
+
+  // Head tags, which feed only the collector registers
+  always_comb begin
+    first_tag  = '0;
+    second_tag = '0;
+    for (int e = 0; e < SLICE_QUEUE_DEPTH; e++) begin
+      first_tag  = first_tag | (entry[e].tag & {TAG_BITS{first_select[e]}});
+      second_tag = second_tag | (entry[e].tag & {TAG_BITS{second_select[e]}});
+    end
+  end
 
   // Credits, one per popped entry
   always_ff @(posedge clk) begin
