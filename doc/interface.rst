@@ -159,6 +159,7 @@ core reset                             ``egress_link_up`` and ``egress_valid`` f
 =====================================  ===============================================
 
 ``egress_credit`` high in consecutive cycles returns one credit in each cycle.
+``egress_link_up`` is also held low while ``test_mode`` is high.
 ``egress_link_up`` is low while the core is in reset and rises at the third
 ``clk`` edge after ``rst_n`` rises, together with ``ingest_ready``. The core
 leaves reset at the next edge, so both ports work from that cycle. A credit pulse in the first cycle in

@@ -169,8 +169,14 @@ module ses_ahb_regs
   // Seal maxima, clk domain
   // ==========================================================================
 
+  // The slice maxima come from across the die, so they are registered before
+  // the compare tree, which then takes one level per cycle.
+  logic [95:0]          seal_in_q;
+  logic [95:0]          seal_wait_in_q;
   logic [SEAL_BITS-1:0] seal_pair_q      [4];
   logic [SEAL_BITS-1:0] seal_wait_pair_q [4];
+  logic [SEAL_BITS-1:0] seal_quad_q      [2];
+  logic [SEAL_BITS-1:0] seal_wait_quad_q [2];
   logic [SEAL_BITS-1:0] seal_max_q;
   logic [SEAL_BITS-1:0] seal_wait_max_q;
 
@@ -178,21 +184,35 @@ module ses_ahb_regs
     return (a > b) ? a : b;
   endfunction
 
+  // The slices reset their maxima a cycle ahead of this block
+  always_ff @(posedge clk) begin
+    seal_in_q      <= seal_max;
+    seal_wait_in_q <= seal_wait_max;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int pair = 0; pair < 4; pair++) begin
         seal_pair_q[pair]      <= '0;
         seal_wait_pair_q[pair] <= '0;
       end
+      for (int quad = 0; quad < 2; quad++) begin
+        seal_quad_q[quad]      <= '0;
+        seal_wait_quad_q[quad] <= '0;
+      end
       seal_max_q      <= '0;
       seal_wait_max_q <= '0;
     end else begin
       for (int pair = 0; pair < 4; pair++) begin
-        seal_pair_q[pair]      <= larger(seal_max[24*pair +: 12], seal_max[24*pair+12 +: 12]);
-        seal_wait_pair_q[pair] <= larger(seal_wait_max[24*pair +: 12], seal_wait_max[24*pair+12 +: 12]);
+        seal_pair_q[pair]      <= larger(seal_in_q[24*pair +: 12], seal_in_q[24*pair+12 +: 12]);
+        seal_wait_pair_q[pair] <= larger(seal_wait_in_q[24*pair +: 12], seal_wait_in_q[24*pair+12 +: 12]);
       end
-      seal_max_q      <= larger(larger(seal_pair_q[0], seal_pair_q[1]), larger(seal_pair_q[2], seal_pair_q[3]));
-      seal_wait_max_q <= larger(larger(seal_wait_pair_q[0], seal_wait_pair_q[1]), larger(seal_wait_pair_q[2], seal_wait_pair_q[3]));
+      for (int quad = 0; quad < 2; quad++) begin
+        seal_quad_q[quad]      <= larger(seal_pair_q[2*quad], seal_pair_q[2*quad+1]);
+        seal_wait_quad_q[quad] <= larger(seal_wait_pair_q[2*quad], seal_wait_pair_q[2*quad+1]);
+      end
+      seal_max_q      <= larger(seal_quad_q[0], seal_quad_q[1]);
+      seal_wait_max_q <= larger(seal_wait_quad_q[0], seal_wait_quad_q[1]);
     end
   end
 

@@ -60,11 +60,17 @@ module ses_bist_seq (
   end
 
   // All slices done
+  // The done bits come from every slice across the die, so they are
+  // registered here before they are combined.
+  logic [7:0] slice_done_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      all_done <= 1'b0;
+      slice_done_q <= 8'b0;
+      all_done     <= 1'b0;
     end else begin
-      all_done <= &bist_done;
+      slice_done_q <= bist_done;
+      all_done     <= &slice_done_q;
     end
   end
 

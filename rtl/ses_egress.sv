@@ -8,6 +8,7 @@ module ses_egress
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
 
   // Slice streams, indexed by slice number
@@ -59,13 +60,20 @@ module ses_egress
 
   // The link flop takes the port reset, one cycle ahead of the core reset,
   // so the link is down before the core enters reset and comes up in the
-  // cycle in which the core leaves it.
+  // cycle in which the core leaves it. It is held down in test mode, so a
+  // receiver never counts scan data as beats. That also keeps this pin flop
+  // apart from the core reset flop, which has the same input in functional
+  // mode and would otherwise be merged with it.
   always_ff @(posedge clk) begin
-    link_up_q <= port_rst_n;
+    link_up_q <= port_rst_n & ~test_mode;
   end
 
   assign egress_link_up = link_up_q;
-  assign link_up        = link_up_q;
+
+  // In functional mode the link is up exactly while the core is out of
+  // reset, so the status takes the core reset and leaves the pin flop to
+  // the pins at the east edge.
+  assign link_up = rst_n;
 
   // Credit pin register
   always_ff @(posedge clk) begin
@@ -111,6 +119,34 @@ module ses_egress
   assign credit_error = credit_error_q;
 
   // ==========================================================================
+  // Stream input register
+  // ==========================================================================
+
+  // The streams of the western columns arrive through three slice
+  // feedthroughs, late in the cycle, so they are registered at the edge of
+  // the strip before any FIFO logic. This stage adds one cycle to the stream
+  // credit loop, which the six entries still cover at one entry per cycle.
+  // The valid register needs no reset, because the slices hold their stream
+  // outputs low throughout the core reset.
+  logic [SLICES-1:0]   in_valid_q;
+  logic [SLICES-1:0]   in_first_q;
+  logic [SLICES-1:0]   in_last_q;
+  logic [SLICES-1:0]   in_second_q;
+  logic [23:0]         in_dest_q;
+  logic [511:0]        in_key_q;
+  logic [511:0]        in_handle_q;
+
+  always_ff @(posedge clk) begin
+    in_valid_q  <= stream_valid;
+    in_first_q  <= stream_first;
+    in_last_q   <= stream_last;
+    in_second_q <= stream_second;
+    in_dest_q   <= stream_dest;
+    in_key_q    <= stream_key;
+    in_handle_q <= stream_handle;
+  end
+
+  // ==========================================================================
   // Stream FIFOs
   // ==========================================================================
 
@@ -137,10 +173,10 @@ module ses_egress
   for (genvar s = 0; s < SLICES; s++) begin : g_stream
     logic [WORD_BITS-1:0] write_word;
 
-    assign push[s] = stream_valid[s] & (count_q[s] != 3'(STREAM_ENTRIES));
+    assign push[s] = in_valid_q[s] & (count_q[s] != 3'(STREAM_ENTRIES));
 
-    assign write_word = {stream_last[s], stream_first[s], stream_dest[3*s +: 3], stream_second[s],
-                         stream_handle[64*s +: 64], stream_key[64*s +: 64]};
+    assign write_word = {in_last_q[s], in_first_q[s], in_dest_q[3*s +: 3], in_second_q[s],
+                         in_handle_q[64*s +: 64], in_key_q[64*s +: 64]};
 
     // Pointers and fill
     always_ff @(posedge clk) begin
@@ -334,9 +370,12 @@ module ses_egress
   logic [127:0] out_key_q;
   logic [127:0] out_handle_q;
   logic [2:0]   out_tags_q;
+  logic         out_run_end_q;
   logic [3:0]   lanes_next;
+  logic         last_next;
 
   assign lanes_next = {pair_q & high_word[2*TAG_BITS], pair_q, low_word[2*TAG_BITS], beat_q};
+  assign last_next  = pair_q ? high_word[WORD_BITS-1] : low_word[WORD_BITS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -346,15 +385,26 @@ module ses_egress
     end
   end
 
-  // Select registers are zero without a grant, so these follow to zero too
+  // Select registers are zero without a grant, so these follow to zero too.
+  // The pin registers drive only the pins, and the counters take copies of
+  // their own.
   always_ff @(posedge clk) begin
-    out_dest_q   <= {slice_q, low_word[WORD_BITS-3 -: 3]};
-    out_lanes_q  <= lanes_next;
-    out_tags_q   <= 3'(lanes_next[0]) + 3'(lanes_next[1]) + 3'(lanes_next[2]) + 3'(lanes_next[3]);
-    out_first_q  <= low_word[WORD_BITS-2];
-    out_last_q   <= pair_q ? high_word[WORD_BITS-1] : low_word[WORD_BITS-1];
-    out_key_q    <= {high_word[63:0], low_word[63:0]};
-    out_handle_q <= {high_word[127:64], low_word[127:64]};
+    out_dest_q    <= {slice_q, low_word[WORD_BITS-3 -: 3]};
+    out_lanes_q   <= lanes_next;
+    out_first_q   <= low_word[WORD_BITS-2];
+    out_last_q    <= last_next;
+    out_key_q     <= {high_word[63:0], low_word[63:0]};
+    out_handle_q  <= {high_word[127:64], low_word[127:64]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_tags_q    <= 3'd0;
+      out_run_end_q <= 1'b0;
+    end else begin
+      out_tags_q    <= port_rst_n ? 3'(lanes_next[0]) + 3'(lanes_next[1]) + 3'(lanes_next[2]) + 3'(lanes_next[3]) : 3'd0;
+      out_run_end_q <= beat_q & port_rst_n & last_next;
+    end
   end
 
   assign egress_valid  = out_valid_q;
@@ -382,8 +432,8 @@ module ses_egress
   logic [23:0] runs_out_high_q;
   logic [8:0]  runs_out_low_sum;
 
-  assign tags_out_low_sum = {1'b0, tags_out_low_q} + 9'(out_valid_q ? out_tags_q : 3'd0);
-  assign runs_out_low_sum = {1'b0, runs_out_low_q} + 9'(out_valid_q & out_last_q);
+  assign tags_out_low_sum = {1'b0, tags_out_low_q} + 9'(out_tags_q);
+  assign runs_out_low_sum = {1'b0, runs_out_low_q} + 9'(out_run_end_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -68,19 +68,25 @@ module ses_ingest
     return crc[5:0];
   endfunction
 
-  // Part of the destination that one key byte contributes. The CRC is linear,
-  // so the destination is the XOR of the four byte parts and the destination
-  // of a zero key.
-  function automatic logic [5:0] byte_part(input logic [7:0] data, input int position);
-    logic [31:0] crc;
-    crc = 32'h0;
-    for (int b = 0; b < 4; b++) begin
-      crc = crc32_byte(crc, (b == position) ? data : 8'h00);
+  // Key bits that each destination bit depends on. The CRC is linear, so a
+  // destination bit is the XOR of its masked key bits and of the destination
+  // of a zero key. Written this way the hash maps to a balanced XOR tree
+  // rather than the chain that the bytewise form leaves.
+  function automatic logic [31:0] dest_mask(input int dest_bit);
+    logic [31:0] mask;
+    logic [5:0]  zero_dest;
+    logic [5:0]  bit_dest;
+    zero_dest = key_dest(32'h0);
+    for (int key_bit = 0; key_bit < 32; key_bit++) begin
+      bit_dest      = key_dest(32'h1 << key_bit);
+      mask[key_bit] = bit_dest[dest_bit] ^ zero_dest[dest_bit];
     end
-    return crc[5:0];
+    return mask;
   endfunction
 
-  localparam logic [5:0] ZERO_KEY_DEST = key_dest(32'h0);
+  localparam logic [5:0]  ZERO_KEY_DEST = key_dest(32'h0);
+  localparam logic [31:0] DEST_MASK [6] = '{dest_mask(0), dest_mask(1), dest_mask(2),
+                                            dest_mask(3), dest_mask(4), dest_mask(5)};
 
   // ==========================================================================
   // Input register at the pins
@@ -88,42 +94,37 @@ module ses_ingest
 
   logic         ready_q;
   logic         marker_slot_q;
-  logic         take;
-  logic         take_tags;
-  logic         input_valid_q;
+  logic         offered_q;
+  logic         accepted_q;
+  logic         input_valid;
   logic         input_flush_q;
   logic [3:0]   input_lanes_q;
   logic [127:0] input_key_q;
   logic [127:0] input_handle_q;
 
   assign ingest_ready = ready_q;
-  assign take         = ingest_valid & ingest_ready;
-  assign take_tags    = take & (|ingest_lanes);
 
+  // The pins go straight into flip-flops, and the beat is judged taken one
+  // cycle later from the ready that was shown with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      input_valid_q <= 1'b0;
+      offered_q     <= 1'b0;
+      accepted_q    <= 1'b0;
       input_flush_q <= 1'b0;
     end else begin
-      input_valid_q <= take_tags;
+      offered_q     <= ingest_valid;
+      accepted_q    <= ready_q;
       input_flush_q <= marker_slot_q;
     end
   end
-
-  // The byte parts of the hash are formed at the pins, which splits the CRC
-  // over two cycles.
-  logic [5:0] input_part_q [LANES][4];
 
   always_ff @(posedge clk) begin
     input_lanes_q  <= ingest_lanes;
     input_key_q    <= ingest_key;
     input_handle_q <= ingest_handle;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int b = 0; b < 4; b++) begin
-        input_part_q[lane][b] <= byte_part(ingest_key[32*lane+8*b +: 8], b);
-      end
-    end
   end
+
+  assign input_valid = offered_q & accepted_q & (|input_lanes_q);
 
   assign flush_taken = marker_slot_q;
 
@@ -147,7 +148,7 @@ module ses_ingest
       tags_in_carry_q     <= 1'b0;
       tags_in_high_q      <= '0;
     end else begin
-      taken_count_q       <= take ? 3'(ingest_lanes[0]) + 3'(ingest_lanes[1]) + 3'(ingest_lanes[2]) + 3'(ingest_lanes[3]) : 3'd0;
+      taken_count_q       <= input_valid ? 3'(input_lanes_q[0]) + 3'(input_lanes_q[1]) + 3'(input_lanes_q[2]) + 3'(input_lanes_q[3]) : 3'd0;
       tags_in_low_q       <= tags_in_low_sum[7:0];
       tags_in_carry_q     <= tags_in_low_sum[8];
       tags_in_low_shown_q <= tags_in_low_q;
@@ -166,7 +167,9 @@ module ses_ingest
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      input_dest[6*lane +: 6] = ZERO_KEY_DEST ^ input_part_q[lane][0] ^ input_part_q[lane][1] ^ input_part_q[lane][2] ^ input_part_q[lane][3];
+      for (int dest_bit = 0; dest_bit < DEST_BITS; dest_bit++) begin
+        input_dest[6*lane+dest_bit] = ZERO_KEY_DEST[dest_bit] ^ (^(input_key_q[32*lane +: 32] & DEST_MASK[dest_bit]));
+      end
     end
   end
 
@@ -200,7 +203,7 @@ module ses_ingest
   logic [127:0]        entry_key    [ENTRIES];
   logic [127:0]        entry_handle [ENTRIES];
 
-  assign push       = input_valid_q | input_flush_q;
+  assign push       = input_valid | input_flush_q;
   assign count_next = count_q + 2'(push) - 2'(head_pop);
 
   always_ff @(posedge clk) begin
@@ -345,15 +348,17 @@ module ses_ingest
   // ==========================================================================
 
   // A slot is free for the next cycle's beat when the buffer can still hold
-  // everything already in the input register after this edge. Both outcomes
-  // of the router's pop are formed first, because the pop comes late.
+  // everything already in the input register after this edge. Whether the
+  // pins hold a beat now is not looked at, so a high ready counts as a beat
+  // taken. Both outcomes of the router's pop are formed first, because the
+  // pop comes late.
   logic       room;
   logic       room_if_pop;
   logic       room_if_hold;
   logic       marker_slot_next;
   logic [2:0] occupancy_if_hold;
 
-  assign occupancy_if_hold = 3'(count_q) + 3'(push) + 3'(take_tags) + 3'(marker_slot_q);
+  assign occupancy_if_hold = 3'(count_q) + 3'(push) + 3'(ready_q) + 3'(marker_slot_q);
   assign room_if_hold      = (occupancy_if_hold < 3'(ENTRIES));
   assign room_if_pop       = (occupancy_if_hold < 3'(ENTRIES + 1));
   assign room              = head_pop ? room_if_pop : room_if_hold;

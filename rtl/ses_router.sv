@@ -42,7 +42,8 @@ module ses_router
   // the next, which keeps the lane selection off the counter's adder. The
   // comparisons the selection needs are registered with the count, so only a
   // small select by the registered use is left in front of it. Returned
-  // credits are counted from the cycle after they arrive.
+  // credits come from column 0 late in the cycle, so they are registered at
+  // the router and counted from the second cycle after they arrive.
   logic [CREDIT_BITS-1:0] credits_q   [SLICES];
   logic [CREDIT_BITS-1:0] credits_now [SLICES];
   logic [CREDIT_BITS-1:0] credits_next [SLICES];
@@ -53,7 +54,13 @@ module ses_router
   logic [SLICES-1:0]      has_one;
   logic [SLICES-1:0]      has_two;
 
-  assign credit_returned = {credit_row1, credit_row0};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_returned <= '0;
+    end else begin
+      credit_returned <= {credit_row1, credit_row0};
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin

@@ -411,6 +411,7 @@ module ses_top
     .clk            (clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (port_rst_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .stream_valid   (stream_valid),
     .stream_first   (stream_first),

@@ -79,11 +79,9 @@ scheme = "synchroniser"
 from   = ["u_ahb_regs.flush_ack_q*", "u_ahb_regs.snapshot_ack_q*"]
 reason = "the flush and snapshot acknowledges from clk to hclk"
 
-# Synthesis merges the core reset register with the egress_link_up register,
-# which has the same input, and keeps the latter's name
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_egress.link_up_q*"]
+from   = ["core_rst_n*"]
 reason = "the core reset from clk to hclk, read as STATUS.CORE_READY"
 
 [[crossing]]

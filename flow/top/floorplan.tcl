@@ -35,7 +35,7 @@ set slice_height [um [$slice_master getHeight]]
 
 set margin       1.08
 set west_strip   8.0
-set east_strip   22.0
+set east_strip   30.0
 set south_strip  8.0
 set channel      4.32
 set row_gap      10.26
