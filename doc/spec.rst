@@ -65,10 +65,12 @@ Unit            Function                                                   Place
 ==============  =========================================================  ===========
 ses_ingest      input register, CRC-32 of the four keys, three-entry skid  west strip
                 buffer, flush marker insertion
-ses_router      16 credits per slice, at most two tags to one slice per    west strip
-                cycle, broadcast register into column 0 of both rows
-ses_egress      eight stream FIFOs of six two-tag entries, beat assembly,  east strip
-                round-robin arbiter, link credit counter, output register
+ses_router      16 credits per slice with a register on the returned       west strip
+                credits, at most two tags to one slice per cycle,
+                broadcast register into column 0 of both rows
+ses_egress      a register on each incoming stream, eight stream FIFOs of  east strip
+                six two-tag entries, beat assembly, round-robin arbiter,
+                link credit counter, output register
 ses_ahb_regs    AHB-Lite registers, CTRL.ENABLE and flush request to clk,  south strip
                 snapshot of the clk-domain counters to hclk
 ses_tap         IEEE 1149.1 TAP with a 4-bit instruction register          south strip
@@ -87,7 +89,9 @@ Each slice returns up to two queue credits per cycle on two wires. The credits
 travel west through every slice, registered once in each, so that at column 0
 ``ingest_credit_out`` carries bits [1:0] for column 0, [3:2] for column 1, [5:4]
 for column 2 and [7:6] for column 3. Column 3's ``ingest_credit_in`` is tied to
-zero. The credit round trip is about 6 cycles at column 0 and 12 at column 3.
+zero. The router registers the returned credits before it counts them. With the
+slice's registered queue head (section 2.2), a credit used in one cycle is used
+again at the earliest 7 cycles later at column 0 and 13 cycles later at column 3.
 
 A beat whose tags need more than two entries of one slice, or more credits than
 the router holds for it, is sent over several cycles. Tags of one slice always
@@ -119,7 +123,8 @@ The slice units are listed below in data-flow order.
 Unit              Function
 ================  ============================================================
 ses_slice_ingest  broadcast register and forward, lane filter on ``slice_id``,
-                  16-entry queue of tags and flush markers, credits west
+                  16-entry queue of tags and flush markers, registered
+                  queue head, credits west
 ses_presorter     one collector of GROUP_SIZE tags per destination, a
                   stage-serial bitonic sorter with GROUP_SIZE/2
                   compare-exchange units, a sorted-group write buffer
@@ -150,8 +155,8 @@ Interface                Signals                                               R
 =======================  ====================================================  =================================================
 queue to presorter       ``head_valid[1:0]``, ``head_flush[1:0]``,             up to two entries per cycle, popped in order,
                          ``head_select`` (one-hot destination, 8 bits each,    entry 1 only with entry 0, and every popped entry
-                         zero for a marker or an empty place), ``head_tag``    returns one credit
-                         (64 bits each), ``pop_count[1:0]``
+                         zero for a marker or an empty place), ``head_tag``    returns one credit. An entry reaches the head
+                         (64 bits each), ``pop_count[1:0]``                    registers in the cycle after its write
 merger to slice egress   ``stream_valid``, ``stream_first``, ``stream_last``,  push taken in a cycle with valid and ready,
                          ``stream_lanes[1:0]``, ``stream_dest[2:0]``,          where ready means a stream credit is held
                          ``stream_key[63:0]``, ``stream_handle[63:0]``,
@@ -176,9 +181,9 @@ domain has its own reset, and each reset works differently, as listed below.
 Reset       Implementation
 ==========  ========================================================================
 rst_n       Both edges pass through ``ses_reset_sync`` (two plain flip-flops) before
-            they reach any register or output gate, so assertion is an ordinary
-            timed ``clk`` path. ``clk`` must run while ``rst_n`` is low. In test
-            mode the synchronizer is bypassed to the port.
+            they reach any register, so assertion is an ordinary timed ``clk``
+            path. ``clk`` must run while ``rst_n`` is low. In test mode the
+            synchronizer is bypassed to the port.
 hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
             specifies, and timed as an ordinary input. The AHB registers take it
             directly as a synchronous reset, with no synchronizer, so the
@@ -190,9 +195,28 @@ tap_trst_n  Resets the TAP state, instruction and MBIST_CTRL registers
 ==========  ========================================================================
 
 Every other register uses its domain's reset synchronously, because no ASAP7
-scan flip-flop has an asynchronous reset. The synchronized core reset also gates
-``ingest_ready``, ``egress_valid`` and ``egress_link_up`` at the pins, so no port
-accepts or offers a transfer while the logic behind it is in reset.
+scan flip-flop has an asynchronous reset.
+
+The port flops (``ingest_ready``, ``egress_link_up``, ``egress_valid``) take the
+synchronizer output as data, and it also drives the ``rst_n`` input of every
+slice. The top's own logic takes a register copy of it one cycle later, and each
+slice registers its ``rst_n`` once at its edge, so the top logic and the slices
+leave reset on the same edge. The edges after a change of ``rst_n`` are counted
+below.
+
+====  ===============================================================
+Edge  Event
+====  ===============================================================
+1, 2  the two synchronizer flip-flops take the new value
+3     the port flops change, the top's reset copy and every slice's
+      reset register take the new value
+4     the top logic and the slices enter or leave reset
+====  ===============================================================
+
+The ports therefore change one edge ahead of the logic behind them, so no port
+accepts or offers a transfer in a cycle whose edge resets that logic. The
+synchronizer output reaches the east pins as a plain register input, which
+keeps it out of the 590 ps egress output budget.
 
 What a reset of one domain alone does is listed below.
 
@@ -211,7 +235,8 @@ tap_trst_n  The TAP goes to Test-Logic-Reset      SELECT falls, so the banks ret
             START clear.
 ==========  ====================================  ==========================================
 
-``egress_link_up`` is low while the core is in reset. The sender then holds no
+``egress_link_up`` is low while the core is in reset and while ``test_mode`` is
+high, so a receiver never counts scan data as beats. The sender then holds no
 link credit, and the receiver counts its whole buffer as free again once the
 output rises. A credit pulse above LINK_CREDITS (64) is dropped and sets the
 sticky STATUS.CREDIT_ERROR, which only a core reset clears.
@@ -329,12 +354,15 @@ of a run of odd length holds one tag, and its empty slot sorts above every key.
 
 The last pass pushes one two-tag unit per cycle into the slice's output register
 when it holds a stream credit. The slice starts with six credits, one for each
-entry of its FIFO in ``ses_egress``. A four-tag beat needs two entries, so the
-first waits one cycle for the second. The two entries leave together, but each
-stream has one credit wire, so the second credit returns a cycle after the
-first. The stream's loop is therefore five cycles for every pair of entries, and
-six entries keep it at two tags per cycle (four entries would give 1.6). A run's
-last beat may be a single entry.
+entry of its FIFO in ``ses_egress``. The stream crosses up to three slices as a
+buffered feedthrough, and ``ses_egress`` registers every incoming stream before
+its FIFO logic. A four-tag beat needs two entries, so the first waits one cycle
+for the second. The two entries leave together, but each stream has one credit
+wire, so the second credit returns a cycle after the first. Each credit is
+therefore usable again six cycles after its push, in every column, and the six
+entries keep the stream at one entry (two tags) per cycle with no margin. In
+simulation of the RTL, six credits keep one entry per cycle and five give 0.800.
+A run's last beat may be a single entry.
 
 The arbiter grants one stream per cycle in round-robin order. A stream may send
 when its oldest entry ends a run or when two entries are present, and the link
@@ -359,20 +387,35 @@ Item                               Cycles
 four passes at two tags per cycle  256
 one bubble per merge, 15 merges    15
 pass turnaround, 3 x 3             9
-first prefetch after the take      3
-total, against the limit of 320    283
+run start and first prefetch       4
+total, against the limit of 320    284
 =================================  ======
 
 A pass turnaround is the cycle in which the next pass's first reads are issued
 after the last unit of the pass has gone out, and the two cycles of SRAM read
-latency through the read register. The first prefetch adds the take cycle to the
-same latency. The last unit leaves the slice from the output register in the
-cycle after its push, and that cycle ends the count.
+latency through the read register. The merger starts a run from a registered
+pulse in the cycle after the take, so the first prefetch adds the take cycle and
+that cycle to the same latency. The last unit leaves the slice from the output
+register in the cycle after its push, and that cycle ends the count.
 
-The remaining 37 cycles (12% of the limit) cover bank conflicts. Merge traffic
+The remaining 36 cycles (11% of the limit) cover bank conflicts. Merge traffic
 has priority over ingest writes, so in the model conflicts cost the merger at
-most two cycles a run. With GROUP_SIZE 16 the same sum is 208 cycles (three passes, 7 merges). GROUP_SIZE
-4 would need five passes and 366 cycles, so it is not used.
+most two cycles a run. With GROUP_SIZE 16 the same sum is 209 cycles (three
+passes, 7 merges). GROUP_SIZE 4 would need five passes and 367 cycles, so it is
+not used.
+
+The RTL is faster than the sum, because the merger starts a pass's reads as soon
+as the units they read are written. The seal times measured on the RTL are
+listed below.
+
+==================================  ===============  ==============
+Run                                 Traffic          Seal time
+==================================  ===============  ==============
+slice unit test                     128-tag runs     273 to 276
+testbench workload (SEAL_MAX)       uniform          279
+testbench cold_flush (SEAL_MAX)     cold start,      278
+                                    then flush
+==================================  ===============  ==============
 
 6.2 Throughput
 --------------
@@ -384,9 +427,9 @@ each stage is derived below.
 Stage                          Derivation                          Tags / cycle
 =============================  ==================================  ============
 ingest and router              4 per beat, 6% of beats split       3.78
-slice queue credits, column 3  16 credits per 12-cycle round trip  1.33 a slice
-merger, eight slices           8 x 128 / 283                       3.62
-egress stream of one slice     six entries, five-cycle loop        2.0 a slice
+slice queue credits, column 3  16 credits per 13-cycle round trip  1.23 a slice
+merger, eight slices           8 x 128 / 284                       3.61
+egress stream of one slice     six entries, six-cycle loop         2.0 a slice
 egress link                    one beat of four tags per cycle     4.0
 =============================  ==================================  ============
 
@@ -394,6 +437,13 @@ Runs arrive at one slice every 341 cycles on average at 3 tags per cycle, so eac
 merger is busy about 83% of the time. The merger bounds the block, and the
 queue model below shows what queueing, storage and the shared link leave of
 it.
+
+The testbench's workload on the RTL (6,000 cycles of warm-up, then 12,000 cycles
+measured) has taken 3.257 to 3.297 tags per cycle in the runs made so far. Over
+the same cycles of its cold start the queue model takes 3.681, which is 12% to
+13% above the RTL. The cause of that difference has not been found, so the
+margin on the requirement is taken from the testbench (8.6%), not from the
+model.
 
 6.3 Queue model
 ---------------
@@ -409,14 +459,29 @@ every scenario the model stops ingest, flushes, drains the block and compares
 every run it sent against the reference model. A scenario with no progress for
 4,000 cycles while tags remain is reported as a deadlock.
 
+The model takes the loop lengths of the RTL, which are listed below.
+
+=================================  ========================================  ======
+Loop                               Path                                      Cycles
+=================================  ========================================  ======
+ingest credit, column 0            router send to the same credit's next     7
+                                   send, with the registered queue head
+ingest credit, column 3            as above, two cycles more per column      13
+stream credit                      push into the output register to the      6
+                                   credit's next use, for each entry of a
+                                   pair
+run start                          take to the merger's start pulse          1
+=================================  ========================================  ======
+
 The model leaves out the AHB, TAP and BIST logic, and holds CTRL.ENABLE high. The
 receiver returns every link credit ten cycles after its beat. The model starts a
 pass's reads only after the previous pass has ended, whereas the merger may
 start them as soon as the units it reads are written, so the model's seal times
 are upper bounds by up to three cycles a pass.
 
-``make model`` runs ``python3 model/ses_model.py`` (seed 1), which takes about one
-minute and exits non-zero on any miss. Its figures for GROUP_SIZE 8 are listed
+``make model`` runs ``python3 model/ses_model.py`` (seed 1), which takes under a
+minute and exits non-zero on any miss. The run with the loop lengths above
+passed, and its figures for GROUP_SIZE 8 are listed
 below. The source offers a full beat every cycle, so tags per cycle is the
 accepted rate and the seal wait is that of a saturated block.
 
@@ -424,26 +489,27 @@ accepted rate and the seal wait is that of a saturated block.
 Scenario     Traffic                             Tags /  Seal max  Seal      Link busy  Result
                                                  cycle             wait max
 ===========  ==================================  ======  ========  ========  =========  ==========
-lone run     one 128-tag run on an idle link     n/a     283       0         n/a        2.00 tags
+lone run     one 128-tag run on an idle link     n/a     284       0         n/a        2.00 tags
                                                                                         per cycle
                                                                                         streamed
-cold_start   uniform, cycles 0 to 30,000         3.670   284       2,213     84.0%      runs match
-link_shared  same run, cycles 30,000 to 60,000   3.614   284       1,991     90.5%      runs match
-after_flush  flush at cycle 30,000, the 30,000   3.583   285       2,663     89.6%      runs match
+cold_start   uniform, cycles 0 to 30,000         3.651   285       2,272     83.5%      runs match
+link_shared  same run, cycles 30,000 to 60,000   3.592   285       2,004     90.0%      runs match
+after_flush  flush at cycle 30,000, the 30,000   3.553   285       2,546     89.0%      runs match
              cycles after it
-flush_127    all eight destinations of slice 0   3.660   285       2,204     78.3%      runs match
+flush_127    all eight destinations of slice 0   3.644   286       2,240     77.8%      runs match
              at 127 tags, then flush and 15,000
              cycles of uniform traffic
-column3      every tag to slices 3 and 7,        1.015   284       2,273     21.0%      runs match
+column3      every tag to slices 3 and 7,        1.015   285       2,278     20.9%      runs match
              15,000 cycles
 ===========  ==================================  ======  ========  ========  =========  ==========
 
 No scenario deadlocked, and every free list ran empty at some time, so the
 stall path of section 5.1 was exercised. Before the first run seals the block
-takes 3.78 tags per cycle, and 5.8% of beats were split. In the column 3
-scenario ingest runs at 1.92 tags per cycle until storage fills, bounded by the
-router's two tags per slice and cycle, and afterwards at the two mergers'
-rate.
+takes 3.78 tags per cycle, and 5.8% of beats were split. Over cycles 6,000 to
+18,000 of the cold start, the testbench's window, it takes 3.681. In the column
+3 scenario ingest runs at 1.83 tags per cycle until storage fills, bounded by
+the router's two tags per slice and cycle and by the 13-cycle credit round trip,
+and afterwards at the two mergers' rate.
 
 The same run reports GROUP_SIZE 16 without checking it. Its figures are listed
 below.
@@ -452,52 +518,96 @@ below.
 Scenario     Tags /  Seal max  Seal wait max
              cycle
 ===========  ======  ========  =============
-lone run     n/a     208       0
-cold_start   3.774   209       1,441
-link_shared  3.780   209       988
-after_flush  3.765   209       1,459
-flush_127    3.733   209       1,396
-column3      1.323   209       1,634
+lone run     n/a     209       0
+cold_start   3.769   210       1,432
+link_shared  3.780   210       943
+after_flush  3.759   210       1,562
+flush_127    3.718   210       1,433
+column3      1.314   210       1,610
 ===========  ======  ========  =============
 
 With 16 the ingest and router bound the block (3.78). It would add about 5,100
 flip-flops a slice and about 35% of die area, so GROUP_SIZE stays at 8, where
-the margins are 19% on throughput and 35 cycles on seal time.
+the model's margins are 18% on throughput and 34 cycles on seal time.
 
-Each check of the model has been seen to fail on a bad input. ``--entries 4`` gives 1.62 tags per cycle on the
-idle-link stream and fails, and ``--scratch 0``, which takes the merger's scratch
-from the free list, deadlocks in the after_flush and column3 scenarios and
-fails. ``--credits 8`` gives 3.27 tags per cycle of ingest capacity.
+Each check of the model has been seen to fail on a bad input. The stream has no
+spare entry, so ``--entries 5`` gives 1.62 tags per cycle on the idle-link stream
+and ``--entries 4`` gives 1.36, and both fail. ``--scratch 0``, which takes the
+merger's scratch from the free list, deadlocks in the after_flush and column3
+scenarios and fails. ``--credits 8`` lowers ingest capacity to 3.09 tags per
+cycle and still passes, with 3.05 in the flush_127 scenario.
 
 7 Floorplan
 ===========
 
-The outline is derived below from the planned cells. Scan flip-flops are taken
-at 0.36 um2 and other cells at about 0.1 um2, and about 8,000 of the 24,000
-cells of a slice are flip-flops. These are estimates until the first placement.
+7.1 Slice
+---------
 
-==========================================  ===================
-Item                                        Estimate
-==========================================  ===================
-slice cells, with scan                      4,500 um2
-slice macros, 6 x 16.72 x 42.0 um           4,213 um2
-slice outline at about 60%                  123 x 118 um
-top cells, with 6,432 FIFO flip-flops       4,150 um2
-row of four slices, channels of 4 um        504 um
-west strip (ingest, router)                 8 um
-east strip (egress)                         30 um
-south strip (AHB, TAP, BIST, clock, reset)  8 um
-channel between the rows                    10 um
-die                                         542 x 254 um, 2.1:1
-utilization, all cells and macros           54%
-==========================================  ===================
+The slice outline follows from its synthesized netlist. The height is fixed at
+118.8 um, which holds a stack of two banks (84 um) and the feedthrough band, and
+the width is set so that the cells and macros fill 60% of the outline. Cell area
+is counted with the scan flip-flops that replace the plain ones. The figures of
+the current netlist at the floorplan are listed below.
 
-The east strip holds the stream FIFOs, 8 streams x 6 entries x 134 bits (6,432
-flip-flops), with their clock gates, the read multiplexer and the output
-register, about 3,900 um2. At 30 um by 254 um it is about half full, which
-leaves room for the buffering of the eight incoming streams. The outline will be
-recomputed from the first placed slice and top, and the measured figures are
-given in the run records of those placements.
+=======================================  =================
+Item                                     Value
+=======================================  =================
+cells after synthesis                    41,036
+synthesis buffers removed                3,449
+cell area, with scan flip-flops          6,666 um2
+macros, 6 x 16.72 x 42.0 um              4,213 um2
+outline                                  152.9 x 118.8 um
+utilization                              59.9%
+macro-free band                          33.6 um
+=======================================  =================
+
+The banks stand in three stacks of two at the south edge, because a bank's M4
+pins keep it upright and three stacked need 126 um. Stacks 0 and 1 face each
+other across a 12 um bank channel, and stack 2 faces the merger region to the
+east. The read register and BIST mux of every bank are placed at its pins. The
+band of 33.6 um above the stacks holds no macro and carries the feedthroughs
+(about 700 nets) from west to east. The presorter lies west of the banks, the
+merger and egress east of them.
+
+7.2 Top
+-------
+
+The die is derived below from the slice outline and the strips around the slice
+rows. Both edges are rounded up to the placement grid (0.432 um across, two rows
+of 0.27 um up).
+
+==========================================  =================
+Item                                        Size
+==========================================  =================
+slice outline                               152.9 x 118.8 um
+row of four slices, channels of 4.32 um     624.7 um
+west strip (ingest, router)                 8.0 um
+east strip (egress)                         30.0 um
+south strip (AHB, TAP, BIST, clock, reset)  8.1 um
+channel between the rows                    10.25 um
+core margin, each edge                      1.08 um
+die                                         664.8 x 258.1 um
+aspect ratio                                2.6:1
+==========================================  =================
+
+The top's own logic took 22,682 cells (about 4,300 um2) in synthesis. With the
+eight slices' cells and macros (87,000 um2) the die is 53% used. At about 2.6:1
+and 53% it does not meet the specified outline of about 2:1 at 54%, because two
+rows of slices 152.9 um wide and 118.8 um high fix its shape. The outline joins
+the sign-off limits at RTL freeze.
+
+The top placed so far took a slice abstract 165.5 um wide, from an earlier slice
+netlist, and its die is 715.0 x 258.1 um (2.8:1, 49% used with the areas above).
+That placement also timed the slice through a view built from its port budgets,
+so its figures are estimates. The top floorplan derives the die from the slice
+abstract as above, so it moves to 664.8 um when the top is rebuilt from the
+current slice.
+
+The east strip holds a register for each incoming stream, the stream FIFOs (8
+streams x 6 entries x 134 bits, 6,432 flip-flops) with their clock gates, the
+read multiplexer and the output register. At 30 um by 256 um it offers about
+7,700 um2, against about 4,300 um2 for all top cells, which leaves room for the
+buffering of the eight incoming streams.
 
 The slices stand in two rows of four. Row 0 is at R0 and row 1 at MX, so each
 slice's channel edge faces the channel between the rows. Ingest enters at the
@@ -507,13 +617,6 @@ AHB-Lite, TAP, scan, clock and reset pins are on the south edge. Top-level wires
 cannot cross a slice east to west, because M7 is vertical and the slices use M1
 to M6, so all east-west traffic goes through the slices' feedthroughs and only
 control, scan and clock wires use the channels.
-
-Inside a slice the banks stand in stacks of at most two (84 um of the 118 um
-height), because a bank's M4 pins keep it upright and three stacked need 126 um.
-Every bank's pins face a bank channel that holds its read register and BIST mux,
-and a band at least 30 um high with no macro crosses the slice from west to east
-for the feedthroughs, about 700 nets. The presorter lies west of the banks, the
-merger and egress east of them.
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
@@ -572,31 +675,36 @@ zeros and 0x5555_5555_5555_5555, on all 48 banks at once at 1.1 GHz. It is
 started and read back through the TAP (MBIST_CTRL and MBIST_STATUS). One
 background takes 2,560 cycles, so two take 5,120, and TAP start and readback at
 22 core cycles per TCK add about 2,500, about 7,700 cycles against the limit of
-30,000. The BIST mux of each bank sits at its pins in the bank channel, with room
-for hold buffers on the capture paths. The simulated MBIST cycle counts are
-given in the run records.
+30,000. The testbench's run through the TAP on the RTL takes 5,313 core cycles.
+The BIST mux of each bank sits at its pins in the bank channel, with room for
+hold buffers on the capture paths.
 
 11 Sizes and margins
 ====================
 
 The main targets and the margins derived above are collected below.
 
-======================  ==============  =========================  =========
-Target                  Limit           Derived                    Margin
-======================  ==============  =========================  =========
-throughput              3 tags / cycle  3.58 (model, worst)        19%
-seal time, bank time    320 cycles      285 (model, worst)         35 cycles
-link credit loop        4 cycles        3 cycles                   1 cycle
-stream rate             2 tags / cycle  2.00 (model)               none
-segments at cold start  44              40                         4
-MBIST                   30,000 cycles   about 7,700                74%
-IR drop, slice and top  0.6% and 1.8%   from first grid            open
-SLVT cells              32%             from first synthesis open
-slice cells             48,000          24,000 planned             50%
-top cells               30,000          about 17,000               43%
-======================  ==============  =========================  =========
+======================  ==============  ================================  =========
+Target                  Limit           Derived or measured               Margin
+======================  ==============  ================================  =========
+throughput              3 tags / cycle  3.257 (testbench, lowest)         8.6%
+                                        3.553 (model, worst)              18%
+seal time, bank time    320 cycles      279 (testbench SEAL_MAX)          41 cycles
+                                        286 (model, worst)                34 cycles
+link credit loop        4 cycles        3 cycles                          1 cycle
+stream rate             2 tags / cycle  six credits, six-cycle loop       none
+segments at cold start  44              40                                4
+MBIST                   30,000 cycles   5,313 (testbench)                 82%
+IR drop, slice and top  0.6% and 1.8%   from first grid                   open
+SLVT cells              32%             from first synthesis              open
+slice cells             48,000          37,587 at the floorplan           22%
+top cells               30,000          22,682 after synthesis            24%
+outline                 about 2:1, 54%  2.6:1, 53% (section 7.2)          not met
+======================  ==============  ================================  =========
 
-The top's own cells rise from the 15,000 first planned to about 17,000 because of
-the six-entry stream FIFOs. The cell counts of the first synthesis of each level
-are given in the run records, and GROUP_SIZE is confirmed or moved within 8 to
-16 from them.
+The top's own cells rose from the 15,000 first planned to 22,682, because of the
+six-entry stream FIFOs and the registers on the incoming streams, slice maxima
+and credits. The slice count is before timing repair and scan stitching, which
+add cells. GROUP_SIZE stays at 8. Timing figures at the SRAM pins rest on the
+typical-only SRAM view, and the figures of the top placement rest on budget
+views of the slice, so both are estimates.

@@ -28,6 +28,7 @@ WARM = 30000
 WINDOW = 30000
 SHORT = 15000
 CAPACITY_WINDOW = 2000
+BENCH_WINDOW = (6000, 18000)
 
 
 def package_sizes():
@@ -212,6 +213,7 @@ def scenarios(config, seed):
     result = run_block(config, Source(rng), WARM + WINDOW)
     cold = summary(result, 0, WARM)
     cold["capacity"] = result["block"].rate(0, CAPACITY_WINDOW)
+    cold["bench_window"] = result["block"].rate(*BENCH_WINDOW)
     figures["cold_start"] = cold
     steady = summary(result, WARM, WARM + WINDOW)
     figures["link_shared"] = steady
@@ -259,6 +261,8 @@ def report(config, figures, check):
               % (name, f["rate"], f["seal_max"], f["seal_mean"], f["wait_max"], f["runs"],
                  f["free_min"], 100 * f["split"], 100 * f["link"], state))
     print("  ingest capacity before the first seal: %.2f tags per cycle" % figures["cold_start"]["capacity"])
+    print("  cold start, cycles %d to %d: %.3f tags per cycle"
+          % (BENCH_WINDOW[0], BENCH_WINDOW[1], figures["cold_start"]["bench_window"]))
     print("  column 3 ingest before storage fills: %.2f tags per cycle" % figures["column3"]["capacity"])
     if not check:
         return misses

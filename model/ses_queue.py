@@ -15,6 +15,13 @@ FRONT_LATENCY = 2
 LINK_RETURN = 10
 WATCHDOG = 4000
 
+# Loop lengths in cycles
+BROADCAST_LATENCY = 3
+HEAD_LATENCY = 1
+CREDIT_RETURN = 3
+RUN_START = 1
+STREAM_REGISTER = 1
+
 
 class Config:
     def __init__(self, group=8, segments=48, segment_words=32, scratch=4,
@@ -98,9 +105,12 @@ class Slice:
         self.index = index
         self.config = config
         self.block = block
+        # A queue write reaches the registered head a cycle later, and the
+        # credits are registered in every slice and again at the router, so
+        # the round trip is 7 cycles at column 0 and 13 at column 3.
         column = index % COLUMNS
-        self.forward = 3 + column
-        self.back = 3 + column
+        self.forward = BROADCAST_LATENCY + column + HEAD_LATENCY
+        self.back = CREDIT_RETURN + column
 
         # Input queue
         self.arriving = collections.deque()
@@ -192,7 +202,7 @@ class Slice:
         self.sequences = [(group, "run", off) for group, off in zip(run.groups, offsets)]
         self.passes = max(1, (len(run.groups) - 1).bit_length())
         self.pass_index = -1
-        self.start_pass(cycle)
+        self.start_pass(cycle + RUN_START)
 
     def start_pass(self, cycle):
         self.pass_index += 1
@@ -250,8 +260,9 @@ class Slice:
             if run.first_push is None:
                 run.first_push = cycle
             run.last_push = cycle
+            # Output register, then the stream register in the east strip
             self.stream_credits -= 1
-            self.block.link.arrive(self.index, cycle + 1, entry)
+            self.block.link.arrive(self.index, cycle + 1 + STREAM_REGISTER, entry)
         else:
             address = self.unit_address(self.out_area, merge.out_offset + merge.emitted - 1)
             self.write_pair = address % PAIRS
