@@ -20,6 +20,7 @@ set tie_lo_cell  {TIELOx1_ASAP7_75t_R L}
 set drive_cell   BUFx2_ASAP7_75t_R
 set lockup_cell  DLLx1_ASAP7_75t_R
 set inverter_cell INVx1_ASAP7_75t_R
+set scan_gate_cell AND2x2_ASAP7_75t_R
 set clock_gate_cell ICGx1_ASAP7_75t_R
 
 set macro_names  {fakeram_256x64}

@@ -96,9 +96,13 @@ slice-view-corner:
 	  || { tail -30 $(SLICE_BUILD)/abstract_$(SLICE_CORNER).log; exit 1; }
 	@echo "view $(SLICE_CORNER) written"
 
-$(SLICE_BUILD)/ses_slice.png: $(SLICE_BUILD)/place.odb
-	@$(SLICE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit \
-	  flow/slice/image.tcl > $(SLICE_BUILD)/image.log 2>&1 || { tail -20 $(SLICE_BUILD)/image.log; exit 1; }
+$(SLICE_BUILD)/ses_slice.png: $(SLICE_BUILD)/place.stamp
+	@$(SLICE_ENV) $(OPENROAD) -no_init -no_splash -exit flow/slice/image.tcl > $(SLICE_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/image.log; exit 1; }
+	python3 scripts/layout_image.py $(SLICE_BUILD)/place.def $@ \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -306,6 +306,36 @@ proc next_scan_pin {net} {
   return ""
 }
 
+# The latch feeds scan_out through the scan_en gate and any port buffers
+proc reaches_port {net port_name} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match BUF* $cell] || [string match AND2* $cell])} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set lengths {}
 set unstitched 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -319,7 +349,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "D"} {
-      set ending [[[$inst findITerm Q] getNet] getName]
+      set ending [[$inst findITerm Q] getNet]
       break
     }
     incr length
@@ -329,7 +359,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr unstitched
     continue
   }
-  if {$ending ne "scan_out\[$chain\]"} {
+  if {$ending eq "" || ![reaches_port $ending "scan_out\[$chain\]"]} {
     miss "chain $chain does not end on a lockup latch into scan_out\[$chain\]"
   }
   lappend lengths $length

@@ -92,6 +92,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # shifts data through unchanged.
 set lockup_master   [$db findMaster $lockup_cell]
 set inverter_master [$db findMaster $inverter_cell]
+set gate_master     [$db findMaster $scan_gate_cell]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 set report [open $::env(SLICE_BUILD)/scan_chains.txt w]
 set chain 0
@@ -129,9 +131,19 @@ foreach ordered $chains {
     set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     $port_out connect $out_net
   }
-  [$lockup findITerm Q] connect $out_net
   $lockup setLocation $x $y
   $lockup setPlacementStatus PLACED
+
+  # scan_en gates each chain's output, so that scan_out is constant outside
+  # shift and the func and capture modes time no path through the latch
+  set lockup_net [odb::dbNet_create $block "scan_lockup_$chain"]
+  [$lockup findITerm Q] connect $lockup_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $lockup_net
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   puts $report "chain $chain length [llength $ordered] in scan_in\[$chain\] out scan_out\[$chain\] lockup scan_lockup_$chain"
   foreach flop $ordered {
