@@ -28,7 +28,7 @@ lint:
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 
 # Lock, design rules and the bench at both levels
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	$(SIGNOFF) run signoff/ses_slice.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff/bench_ses_slice

@@ -17,6 +17,9 @@ module ses_tb;
   localparam int          MAX_ERRORS       = 10;
   localparam int          SIGNAL_SETTLE    = 24;
 
+  // March C- makes ten accesses to each of 256 words, once for each of two backgrounds
+  localparam int          MBIST_MIN_CYCLES = 10 * 256 * 2;
+
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
   localparam logic [11:0] ADDR_STATUS      = 12'h008;
@@ -194,6 +197,8 @@ module ses_tb;
   longint      cycle         = 0;
   bit          sync1         = 1'b0;
   bit          sync2         = 1'b0;
+  bit          ports_sync    = 1'b0;
+  bit          core_sync     = 1'b0;
   bit          core_up_prev  = 1'b0;
 
   // pseudo-random streams
@@ -425,13 +430,16 @@ module ses_tb;
   endtask
 
   // ==========================================================================
-  // Core reset as seen through the two-flop synchronizer
+  // Core reset through the two-flop synchronizer
   // ==========================================================================
 
+  // The port flops follow rst_n at the third edge and the core at the fourth
   always @(posedge clk) begin
-    cycle <= cycle + 1;
-    sync1 <= rst_n;
-    sync2 <= sync1;
+    cycle      <= cycle + 1;
+    sync1      <= rst_n;
+    sync2      <= sync1;
+    ports_sync <= sync2;
+    core_sync  <= ports_sync;
   end
 
   // ==========================================================================
@@ -736,24 +744,26 @@ module ses_tb;
     bit ready_now;
     bit link_now;
     bit valid_now;
+    bit ports_up;
     bit core_up;
 
     ready_now     = ingest_ready;
     ready_sampled = ready_now;
     link_now      = egress_link_up;
-    valid_now = egress_valid;
-    core_up   = sync2;
+    valid_now     = egress_valid;
+    ports_up      = ports_sync;
+    core_up       = core_sync;
 
     // reset and link state
     if (cycle >= 3) begin
-      if (!core_up && ready_now !== 1'b0) begin
-        fail("ingest_ready is high while the core is in reset");
+      if (!ports_up && ready_now !== 1'b0) begin
+        fail("ingest_ready is high from the third edge after rst_n fell to the third edge after it rose");
       end
-      if (!core_up && link_now !== 1'b0) begin
-        fail("egress_link_up is high while the core is in reset");
+      if (!ports_up && link_now !== 1'b0) begin
+        fail("egress_link_up is high from the third edge after rst_n fell to the third edge after it rose");
       end
-      if (core_up && core_up_prev && !bist_dirty && link_now !== 1'b1) begin
-        fail("egress_link_up is low while the core is out of reset");
+      if (ports_up && !bist_dirty && link_now !== 1'b1) begin
+        fail("egress_link_up is low outside the reset window of the port flops (it follows rst_n at the third edge)");
       end
       if (ready_now === 1'bx || link_now === 1'bx || valid_now === 1'bx) begin
         fail("ingest_ready, egress_link_up or egress_valid is unknown");
@@ -767,8 +777,8 @@ module ses_tb;
     if (valid_now === 1'b1 && cycle >= 3) begin
       if (link_now !== 1'b1) begin
         fail("egress_valid is high while egress_link_up is low");
-      end else if (!core_up) begin
-        fail("egress beat sent while the core is in reset");
+      end else if (!ports_up || !core_up) begin
+        fail("egress beat sent while the core or the port flops are in reset");
       end else begin
         if (credit_pool <= 0) begin
           fail("egress beat sent without a credit");
@@ -795,7 +805,7 @@ module ses_tb;
     if (!link_now) begin
       credit_pool = 0;
     end
-    if (credit_sent && credit_counts) begin
+    if (credit_sent && credit_counts && link_now) begin
       if (credit_pool >= LINK_BUFFER) begin
         credit_pool = LINK_BUFFER;
       end else begin
@@ -1334,6 +1344,11 @@ module ses_tb;
     real         rate;
     logic [31:0] seal;
     logic [31:0] seal_wait;
+    logic [49:0] status;
+    longint      bist_start;
+    longint      done_cycle;
+    bit          done;
+    bit          ignored;
 
     warmup = 6000;
     window = 12000;
@@ -1359,8 +1374,29 @@ module ses_tb;
     read_seal(seal, seal_wait);
     $display("FIGURE seal_cycles %0d", seal[11:0]);
     $display("FIGURE seal_wait_cycles %0d", seal_wait[11:0]);
-    if (seal[11:0] == 0) begin
-      fail("SEAL_MAX is zero after runs were sealed");
+    if (seal[11:0] > 320) begin
+      fail($sformatf("SEAL_MAX is %0d cycles, limit 320", seal[11:0]));
+    end
+    if (seal[11:0] < 64) begin
+      fail($sformatf("SEAL_MAX is %0d cycles, but a 128-tag run leaves a slice at two tags per cycle at most", seal[11:0]));
+    end
+
+    // memory BIST of the drained core; the run ends without functional use
+    tap_trst_n = 1'b1;
+    tck_run    = 1'b1;
+    tap_step(1'b0, 1'b0, ignored);
+    mbist_ctrl(1'b1, 1'b0);
+    mbist_ctrl(1'b1, 1'b1);
+    bist_start = tap_update_cycle;
+    mbist_wait_done(40000, done_cycle, done);
+    if (!done) begin
+      fail("MBIST_STATUS.DONE not set 40000 cycles after START");
+    end else if (done_cycle - bist_start < MBIST_MIN_CYCLES || done_cycle - bist_start > 30000) begin
+      fail($sformatf("MBIST DONE after %0d core cycles, expected %0d to 30000", done_cycle - bist_start, MBIST_MIN_CYCLES));
+    end
+    mbist_read_status(status);
+    if (status[0] !== 1'b1 || status[49:1] !== '0) begin
+      fail($sformatf("MBIST_STATUS %013h after BIST of the drained core, expected DONE alone", status));
     end
   endtask
 
@@ -1594,8 +1630,12 @@ module ses_tb;
     core_reset_assert();
     clk_wait(2);
     @(negedge clk);
-    if (ingest_ready !== 1'b0 || egress_link_up !== 1'b0) begin
-      fail("ingest_ready or egress_link_up still high two edges after rst_n fell");
+    if (egress_link_up !== 1'b1) begin
+      fail("egress_link_up fell before the third edge after rst_n fell");
+    end
+    @(negedge clk);
+    if (ingest_ready !== 1'b0 || egress_link_up !== 1'b0 || egress_valid !== 1'b0) begin
+      fail("ingest_ready, egress_link_up or egress_valid still high three edges after rst_n fell");
     end
     clk_wait(110);
     ahb_expect(ADDR_STATUS, 32'h0, ~ST_FLUSH_PENDING, "in core reset: STATUS");
@@ -1611,10 +1651,21 @@ module ses_tb;
     rx_drain_pct = 0;
     core_reset_release();
     release_cycle = cycle;
+    clk_wait(2);
+    @(negedge clk);
+    if (ingest_ready !== 1'b0 || egress_link_up !== 1'b0) begin
+      fail("ingest_ready or egress_link_up rose before the third edge after rst_n rose");
+    end
+    @(negedge clk);
+    if (ingest_ready !== 1'b1 || egress_link_up !== 1'b1) begin
+      fail("ingest_ready or egress_link_up not high at the third edge after rst_n rose (CTRL.ENABLE kept)");
+    end
     wait_link(16);
     clk_wait(12);
-    if (first_take_cycle < 0 || first_take_cycle > release_cycle + 8) begin
-      fail($sformatf("held ingest beat taken at edge %0d after rst_n rose, expected at most 8", first_take_cycle - release_cycle));
+
+    // the held beat is taken at the edge at which the core leaves reset
+    if (first_take_cycle != release_cycle + 4) begin
+      fail($sformatf("held ingest beat taken at edge %0d after rst_n rose, expected at the fourth", first_take_cycle - release_cycle));
     end else begin
       $display("reset_core: held beat taken %0d edges after rst_n rose", first_take_cycle - release_cycle);
     end
@@ -1646,6 +1697,7 @@ module ses_tb;
     clk_wait(60);
     do_flush(1'b0);
     clk_wait(20);
+    ahb_expect(ADDR_STATUS, ST_FLUSH_PENDING, 32'hFFFF_FFFF, "flush requested in core reset: STATUS");
     core_reset_release();
     wait_link(16);
     beats_before = beats_total;
@@ -1999,6 +2051,9 @@ module ses_tb;
       $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
       if (done_cycle - start_cycle > 30000) begin
         fail($sformatf("MBIST took %0d core cycles, limit 30000", done_cycle - start_cycle));
+      end
+      if (done_cycle - start_cycle < MBIST_MIN_CYCLES) begin
+        fail($sformatf("MBIST DONE after %0d core cycles, but March C- needs at least %0d", done_cycle - start_cycle, MBIST_MIN_CYCLES));
       end
     end
     mbist_read_status(status);

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl  timing-driven global placement of the top
+# global_place.tcl  global placement of the top
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
@@ -27,7 +27,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Port buffers first, so that placement sees the cells next to the pins
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# With the placed slice's views, the timing-driven pass stops with RSZ-2008
+# (wire step options empty) while rebuffering the net of the tap_tdi port
+# buffer, dont_touch or not. The top's port and slice paths are registered at
+# both ends, so placement here is wirelength-driven and repair follows.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Checks
