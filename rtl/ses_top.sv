@@ -78,6 +78,17 @@ module ses_top
     core_rst_n <= port_rst_n;
   end
 
+  // Copies for the west and east strips, so that the reset reaches the
+  // router and the egress arbiter within a cycle across the die. The flow
+  // keeps them apart in synthesis.
+  logic core_rst_n_west;
+  logic core_rst_n_east;
+
+  always_ff @(posedge clk) begin
+    core_rst_n_west <= port_rst_n;
+    core_rst_n_east <= port_rst_n;
+  end
+
   // In test mode the hclk registers shift and capture on clk
   ses_clock_mux u_ahb_clock (
     .func_clk  (hclk),
@@ -196,7 +207,7 @@ module ses_top
 
   ses_ingest u_ingest (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n_west),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .ctrl_enable     (ctrl_enable),
@@ -222,7 +233,7 @@ module ses_top
 
   ses_router u_router (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n_west),
     .head_valid       (head_valid),
     .head_flush       (head_flush),
     .head_lanes       (head_lanes),
@@ -409,7 +420,7 @@ module ses_top
 
   ses_egress u_egress (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n_east),
     .port_rst_n     (port_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),

@@ -20,4 +20,103 @@ each run that decided something is in the file named in the last column.
      - DRC
      - Area (um2)
      - Record
-@ROWS@
+   * - slice synthesis 1
+     - ses_slice
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - slice_first_synthesis.rst
+   * - merger alone
+     - ses_merger
+     - quick placement
+     - -430.4 to +20.7
+     - --
+     - --
+     - --
+     - --
+     - --
+     - merger_timing.rst
+   * - slice quick placement
+     - ses_slice
+     - quick placement
+     - -1217.0 to -6.5
+     - -2254.5 to -0.03
+     - --
+     - --
+     - --
+     - 11,059
+     - slice_quick_placement.rst
+   * - slice place 1 (d474c93)
+     - ses_slice
+     - detailed placement
+     - -209.6
+     - -283.4
+     - not timed
+     - --
+     - --
+     - 11,754
+     - slice_place_first.rst
+   * - top place 1, budget views
+     - ses_top
+     - detailed placement
+     - -423.5
+     - -39.3
+     - not timed
+     - --
+     - --
+     - --
+     - top_place_first.rst
+   * - top place 2-5, budget views
+     - ses_top
+     - detailed placement
+     - -55.9 to -15.9
+     - -0.22 to -0.03
+     - not timed
+     - --
+     - --
+     - --
+     - top_place_first.rst
+   * - slice place 2 (3cad72e)
+     - ses_slice
+     - detailed placement
+     - -86.2
+     - -0.68
+     - not timed
+     - --
+     - --
+     - 11,373
+     - slice_place.rst
+   * - slice place 3 (76b62d8)
+     - ses_slice
+     - detailed placement
+     - -6.1
+     - -0.07
+     - not timed
+     - --
+     - --
+     - 11,373
+     - slice_place.rst
+   * - top place 6, slice views
+     - ses_top
+     - global placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_place.rst
+   * - top place 7, slice views
+     - ses_top
+     - detailed placement
+     - -65.4
+     - -1.68
+     - not timed
+     - --
+     - --
+     - 151,334
+     - top_place.rst
