@@ -113,11 +113,10 @@ $(SLICE_BUILD)/ses_slice.png: $(SLICE_BUILD)/place.stamp
 ci-slice: $(SLICE_BUILD)/global.odb
 	@$(call SLICE_RUN,ci_check)
 
-# Floorplan and scan targets on the newest placed database
-SLICE_CHECK_DB = $(if $(wildcard $(SLICE_BUILD)/place.odb),$(SLICE_BUILD)/place.odb,$(SLICE_BUILD)/global.odb)
-
-slice-check-floorplan: $(SLICE_BUILD)/global.odb
-	@CHECK_DB=$(SLICE_CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+# Floorplan and scan targets on the legalized database, since global
+# placement still overlaps the bank keep-outs
+slice-check-floorplan: $(SLICE_BUILD)/place.odb
+	@CHECK_DB=$(SLICE_BUILD)/place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -v "ODB-0227\|STA-1212" ; exit $${PIPESTATUS[0]}
 
 check-floorplan: slice-check-floorplan

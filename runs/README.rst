@@ -110,7 +110,7 @@ each run that decided something is in the file named in the last column.
      - --
      - --
      - top_place.rst
-   * - top place 7, slice views
+   * - top place 7, slice views (773913f)
      - ses_top
      - detailed placement
      - -65.4
@@ -119,4 +119,14 @@ each run that decided something is in the file named in the last column.
      - --
      - --
      - 151,334
+     - top_place.rst
+   * - top place 8, reset copies (b0f7a1f)
+     - ses_top
+     - detailed placement
+     - -44.6
+     - -0.35
+     - not timed
+     - --
+     - --
+     - 151,286
      - top_place.rst

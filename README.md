@@ -11,12 +11,15 @@ IEEE 1149.1 TAP.
 
 ![Placed slice](runs/ses_slice_place.png)
 
+The placed slice, coloured by unit: presorter blue, merger red, run table
+purple, queue and ingest green, seal monitor yellow, banks dark grey. The placed
+top is in `runs/ses_top_place.png`.
+
 ## Status
 
 The design is at its trial netlist: specification, model, RTL, testbench,
 constraints in four modes, and both levels placed at full size. It is not
-signed off. The figures below come from commit 773913f (RTL of commit
-3cad72e for the slice, d5c2d5b for the top) unless a row says otherwise.
+signed off. Each figure below names the commit of the run that made it.
 
 Closed:
 
@@ -30,22 +33,24 @@ Closed:
   sign-off gives SIGNOFF PARTIAL with no failing item at both levels
 - slice placed with scan flops and clock gates within 5% of the period
   (WNS -6.1 ps at SS), floorplan and scan check passing
+- top placed with the slice's views within 5% of the period (WNS -44.6 ps)
 
 Open:
 
-- mutants at the slice: 24 of 30 over all modules, against 26
-  (`signoff/pending`); the top's result is in the CI log of this commit
-- top placement: WNS -65.4 ps at SS, outside the 45 ps (5%) target, on the
-  paths from the core reset register to the router and egress registers
+- mutants: 24 of 30 at the slice and 25 of 30 at the top over all modules,
+  against 26 (`signoff/pending`); 16 of 20 in control logic at both levels
+- the top's placed WNS of -44.6 ps is within the 45 ps (5%) target with no
+  margin, and its global placement is wirelength-driven, because the
+  timing-driven pass stops with RSZ-2008 on the placed slice's views
   (`runs/top_place.rst`)
 - outline: 664.8 x 258.1 um (2.6:1), not the 2:1 of the requirements, because
   the slice is 152.9 um wide against the planned 123 um
 - the slice is 40,928 placed cells against the planned 24,000 (limit 48,000)
 - not yet built: top scan stitching, clock trees, routing, GDS, hand-off views,
   and every sign-off check after placement; `make signoff` does not exist yet
-- CI takes about 75 minutes, most of it in mutants (about 10 minutes at the
-  slice and 33 at the top) and the slice's timing-driven global placement
-  (14 minutes), against an aim of 20
+- CI took 64 minutes on a clean clone, most of it in mutants (about 7 minutes at the
+  slice and 25 at the top) and the slice's timing-driven global placement
+  (13 minutes), against an aim of 20
 
 ## Targets and results
 
@@ -60,7 +65,7 @@ view are estimates.
 | Seal time (bank time) | at most 320 cycles | 280 | bench workload, 773913f |
 | MBIST, all 48 macros, through the TAP | at most 30,000 core cycles | 5,313 | bench tap_mbist, 773913f |
 | Slice placed WNS / TNS | within 5% of 909 ps (-45 ps) | -6.1 ps / -72 ps | `runs/slice_place.rst`, 76b62d8 |
-| Top placed WNS / TNS | within 5% of 909 ps (-45 ps) | -65.4 ps / -1.68 ns | `runs/top_place.rst` |
+| Top placed WNS / TNS | within 5% of 909 ps (-45 ps) | -44.6 ps / -0.35 ns | `runs/top_place.rst`, b0f7a1f |
 | Slice cells | planned 24,000, limit 48,000 | 40,928 placed | `runs/slice_place.rst` |
 | Top own cells | planned 15,000, limit 30,000 | 22,682 synthesized | `runs/top_place_first.rst` |
 | SLVT share | at most 32% of cells | 0% (slice) | `runs/slice_place.rst` |
@@ -77,9 +82,11 @@ The test command, which CI runs on a clean clone, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the slice flow
-through global placement with its checks, `signoff run --early` on both levels,
-and the floorplan and scan check. Other targets:
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+slice flow through global placement with its checks (unconstrained endpoints,
+constraints that match nothing, macros, supplies), `signoff run --early` on the
+placed slice and on the top's netlist, and the floorplan and scan check on the
+slice after detailed placement. Other targets:
 
 | Target | What it does |
 |---|---|
