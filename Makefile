@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all model lint bench ci early check-floorplan signoff own-checks clean
+.PHONY: all model lint bench bench-slice bench-top ci early check-floorplan signoff own-checks clean
 
 all: bench
 
@@ -30,8 +30,12 @@ lint:
 # Lock, design rules, the bench, mutants and coverage at both levels
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-bench:
+bench: bench-slice bench-top
+
+bench-slice:
 	$(SIGNOFF) run signoff/ses_slice.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff/bench_ses_slice
+
+bench-top:
 	$(SIGNOFF) run signoff/ses_top.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff/bench_ses_top
 
 # ----------------------------------------------------------------------------

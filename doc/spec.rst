@@ -183,7 +183,8 @@ Reset       Implementation
 rst_n       Both edges pass through ``ses_reset_sync`` (two plain flip-flops) before
             they reach any register, so assertion is an ordinary timed ``clk``
             path. ``clk`` must run while ``rst_n`` is low. In test mode the
-            synchronizer is bypassed to the port.
+            second stage is bypassed, so the port reaches the core through
+            the first stage, one ``clk`` cycle later.
 hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
             specifies, and timed as an ordinary input. The AHB registers take it
             directly as a synchronous reset, with no synchronizer, so the
@@ -257,8 +258,8 @@ mbist    0          0        1            0.909 ns    tck runs, BIST drives the 
 =======  =========  =======  ===========  ==========  ==================================
 
 In test mode the hclk registers are clocked from ``clk`` through ``ses_clock_mux``
-and reset from the ``hresetn`` port, and the core reset synchronizer is bypassed
-to ``rst_n``. The mux output drives a clock tree of its own, so the top has two
+and reset from the ``hresetn`` port, and the core reset synchronizer's second stage
+is bypassed, so ``rst_n`` reaches the core through the first stage. The mux output drives a clock tree of its own, so the top has two
 clock trees in the test modes. The tck domain is the TAP alone and is not
 scanned, because it sets up the BIST and must keep its state through a test.
 

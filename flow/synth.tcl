@@ -76,10 +76,12 @@ flatten
 memory_collect
 memory_map
 
-# The west and east copies of the core reset register share their input, and
-# opt_merge would fold them into one register that cannot reach the whole die.
-# The middle copy is still merged into one of them.
-yosys setattr -set keep 1 w:core_rst_n_* %ci1 t:$*dff* %i
+# The copies of the core reset register share their input, and opt_merge
+# would fold them into one register that cannot reach the whole die. The
+# pattern takes the middle copy too: without it, the middle copy was merged
+# into the east one, which then drove the south strip 592.6 ps late at SS
+# (runs/top_route.rst).
+yosys setattr -set keep 1 w:core_rst_n* %ci1 t:$*dff* %i
 
 # No FSM recoding, so state registers keep the encoding and names of the RTL
 synth -flatten -nofsm -top $top -extra-map +/choices/kogge-stone.v -run coarse:fine

@@ -7,6 +7,7 @@ module ses_egress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [7:0]   stream_rst_n,
   input  logic         port_rst_n,
   input  logic         test_mode,
 
@@ -156,6 +157,7 @@ module ses_egress
   logic [STREAM_ENTRIES-1:0] read_position_q  [SLICES];
   logic [STREAM_ENTRIES-1:0] entry_last       [SLICES];
   logic [2:0]                count_q          [SLICES];
+  logic [STREAM_ENTRIES-1:0] write_allowed_q  [SLICES];
   logic [SLICES-1:0]         push;
   logic [SLICES-1:0]         pop_first;
   logic [SLICES-1:0]         pop_second;
@@ -170,29 +172,39 @@ module ses_egress
   endfunction
 
   for (genvar s = 0; s < SLICES; s++) begin : g_stream
-    logic [WORD_BITS-1:0] write_word;
+    logic [WORD_BITS-1:0]      write_word;
+    logic [STREAM_ENTRIES-1:0] write_position_next;
+    logic [2:0]                count_next;
 
-    assign push[s] = in_valid_q[s] & (count_q[s] != 3'(STREAM_ENTRIES));
+    // write_allowed_q is the write position while the FIFO is not full, and
+    // zero while it is full, kept a cycle ahead from the next pointer and
+    // fill: each entry's write enable is then one gate from two registers.
+    // The full compare in the enable left the entries 497.5 ps short at SS
+    // after the clock tree (runs/top_route.rst).
+    assign push[s] = in_valid_q[s] & (|write_allowed_q[s]);
 
     assign write_word = {in_last_q[s], in_first_q[s], in_dest_q[3*s +: 3], in_second_q[s],
                          in_handle_q[64*s +: 64], in_key_q[64*s +: 64]};
 
-    // Pointers and fill
+    assign write_position_next = push[s] ? rotate(write_position_q[s], 1) : write_position_q[s];
+    assign count_next          = count_q[s] + 3'(push[s]) - 3'(pop_first[s]) - 3'(pop_second[s]);
+
+    // Pointers and fill, on the stream's own reset copy
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stream_rst_n[s]) begin
         write_position_q[s] <= STREAM_ENTRIES'(1);
         read_position_q[s]  <= STREAM_ENTRIES'(1);
         count_q[s]          <= 3'd0;
+        write_allowed_q[s]  <= STREAM_ENTRIES'(1);
       end else begin
-        if (push[s]) begin
-          write_position_q[s] <= rotate(write_position_q[s], 1);
-        end
+        write_position_q[s] <= write_position_next;
         if (pop_second[s]) begin
           read_position_q[s] <= rotate(read_position_q[s], 2);
         end else if (pop_first[s]) begin
           read_position_q[s] <= rotate(read_position_q[s], 1);
         end
-        count_q[s] <= count_q[s] + 3'(push[s]) - 3'(pop_first[s]) - 3'(pop_second[s]);
+        count_q[s]         <= count_next;
+        write_allowed_q[s] <= (count_next != 3'(STREAM_ENTRIES)) ? write_position_next : '0;
       end
     end
 
@@ -204,7 +216,7 @@ module ses_egress
         logic [WORD_BITS-1:0] word_q;
 
         always_ff @(posedge clk) begin
-          if (push[s] & write_position_q[s][2*entry+bank]) begin
+          if (in_valid_q[s] & write_allowed_q[s][2*entry+bank]) begin
             word_q <= write_word;
           end
         end
@@ -228,7 +240,7 @@ module ses_egress
     for (int s = 0; s < SLICES; s++) begin
       logic [2:0] owed;
       owed = credit_pending_q[s] + 3'(pop_first[s]) + 3'(pop_second[s]);
-      if (!rst_n) begin
+      if (!stream_rst_n[s]) begin
         credit_pending_q[s] <= 3'd0;
         stream_credit_q[s]  <= 1'b0;
       end else begin

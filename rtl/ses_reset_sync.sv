@@ -19,7 +19,11 @@ module ses_reset_sync (
     stage2 <= stage1;
   end
 
-  // Scan controls the reset from its port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan controls the reset from its port through the first stage, so that
+  // in the test modes the reset leaves a register near the port, as it does
+  // in functional mode. Straight from the port, its way to the eight slices
+  // missed capture timing by 682.8 ps at SS after the 40% port budget
+  // (runs/top_route.rst).
+  assign rst_n_out = test_mode ? stage1 : stage2;
 
 endmodule

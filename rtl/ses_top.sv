@@ -79,14 +79,19 @@ module ses_top
   end
 
   // Copies for the west and east strips, so that the reset reaches the
-  // router and the egress arbiter within a cycle across the die. The flow
-  // keeps them apart in synthesis.
-  logic core_rst_n_west;
-  logic core_rst_n_east;
+  // router and the egress arbiter within a cycle across the die, and one for
+  // each egress stream FIFO, which stands beside its stream's pointers: a
+  // single east copy reached them through twelve buffers over the height of
+  // the east strip, 643.5 ps late at SS (runs/top_route.rst). The flow keeps
+  // every copy apart in synthesis.
+  logic       core_rst_n_west;
+  logic       core_rst_n_east;
+  logic [7:0] core_rst_n_stream;
 
   always_ff @(posedge clk) begin
-    core_rst_n_west <= port_rst_n;
-    core_rst_n_east <= port_rst_n;
+    core_rst_n_west   <= port_rst_n;
+    core_rst_n_east   <= port_rst_n;
+    core_rst_n_stream <= {8{port_rst_n}};
   end
 
   // In test mode the hclk registers shift and capture on clk
@@ -431,6 +436,7 @@ module ses_top
   ses_egress u_egress (
     .clk            (clk),
     .rst_n          (core_rst_n_east),
+    .stream_rst_n   (core_rst_n_stream),
     .port_rst_n     (port_rst_n),
     .test_mode      (test_mode),
     .stream_valid   (stream_valid),

@@ -62,7 +62,7 @@ reason = "both edges of the core reset pass the two-flop reset synchronizer"
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift", "capture"]
-reason = "the reset synchronizer is bypassed to the port in test mode, and the tester drives it on clk"
+reason = "in test mode the reset synchronizer's second stage is bypassed, so the tester drives the port on clk into the first stage"
 
 [[crossing]]
 scheme = "other"

@@ -25,14 +25,17 @@ set bank_clock_pins [detach_clock_loads [[$block findBTerm clk] getNet] *]
 # ----------------------------------------------------------------------------
 
 # No non-default rule on the tree: with the kit's doubled spacing on the
-# clock nets, global routing stopped with GRT-0229 next to the west banks
+# clock nets, global routing stopped with GRT-0229 next to the west banks.
+# Leaves of 24 sinks over 40 um left 717 of 10,864 clock pins over the 60 ps
+# slew limit at TT (95th percentile 78 ps), most of them the merger's gated
+# registers (runs/slice_signoff.rst): leaves now take 16 sinks over 25 um.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_R \
   -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 25
 
 # ----------------------------------------------------------------------------
 # Banks on the nearest leaf

@@ -72,7 +72,11 @@ set height       118.8
 set utilization  0.60
 set bank_width   16.72
 set bank_height  42.0
-set bank_channel 12.0
+# The channel between the west stacks carries the address, data and BIST
+# wires of four banks to the band above them. At 12 um its outlet held every
+# router violation, deck marker and short of the first whole sign-off run,
+# and the worst drop of the grid (runs/slice_signoff.rst).
+set bank_channel 16.0
 set min_region   16.0
 
 set bank_span [expr {3 * $bank_width + $bank_channel}]
@@ -144,6 +148,16 @@ tapcell \
   -endcap_master $tap_cell \
   -halo_width_x 2 \
   -halo_width_y 2
+
+# The channel's wires turn into the band above the stacks at its outlet:
+# placement there is held to 40%, so that the hold buffers of the bank
+# inputs stand aside and leave the outlet to the wires.
+set outlet_x0 [expr {[lindex $stack_x 0] + $bank_width - 4.0}]
+set outlet_x1 [expr {[lindex $stack_x 1] + 4.0}]
+set outlet_y0 [expr {$stack_y0 + 2 * $bank_height}]
+set outlet_y1 [expr {$outlet_y0 + 12.0}]
+create_blockage -region [list $outlet_x0 $outlet_y0 $outlet_x1 $outlet_y1] -max_density 40
+puts [format "outlet blockage %.2f %.2f %.2f %.2f um at 40%%" $outlet_x0 $outlet_y0 $outlet_x1 $outlet_y1]
 
 # ----------------------------------------------------------------------------
 # Pins

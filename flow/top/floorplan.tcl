@@ -36,13 +36,17 @@ set slice_height [um [$slice_master getHeight]]
 # The east strip was 30 um and overflowed in global routing (58,243, most of
 # it there); at 50 um it holds the stream FIFOs at about half density. The
 # south strip takes the rest of the height that 54% utilization asks for,
-# since two rows of slices fix the width (runs/top_route.rst).
+# since two rows of slices fix the width (runs/top_route.rst). At 8 um the
+# west strip put 2,032 ingest and router cells into the west end of the
+# channel between the rows, where global routing overflowed (runs/top_route.rst);
+# it is now 16 um. The gap between the rows is the widest channel that the
+# plan allows (12 um).
 set margin       1.08
-set west_strip   8.0
+set west_strip   16.0
 set east_strip   50.0
-set south_strip  46.0
 set channel      4.32
-set row_gap      10.26
+set row_gap      11.88
+set south_strip  [expr {46.0 + 10.26 - $row_gap}]
 set site_width   0.054
 set row_height   0.27
 
@@ -109,6 +113,19 @@ tapcell \
   -endcap_master $tap_cell \
   -halo_width_x 0.54 \
   -halo_width_y 0.54
+
+# The channel between the rows carries the clock trunk and every wire from
+# the slices' channel edges to the strips. With no cap it held 5,868 cells of
+# the egress, ingest and AHB registers (the east and west ends 2,486 and
+# 2,032), and global routing overflowed at both ends (runs/top_route.rst).
+# Placement there is held to 25%, which leaves room for the trunk and
+# repeaters.
+set channel_y0 [expr {[lindex $row_y 0] + $slice_height}]
+set channel_y1 [lindex $row_y 1]
+set channel_x0 [expr {$margin + $west_strip}]
+set channel_x1 [expr {$width - $margin - $east_strip}]
+create_blockage -region [list $channel_x0 $channel_y0 $channel_x1 $channel_y1] -max_density 25
+puts [format "channel %.2f to %.2f um, x %.2f to %.2f um, held to 25%%" $channel_y0 $channel_y1 $channel_x0 $channel_x1]
 
 # ----------------------------------------------------------------------------
 # Pins

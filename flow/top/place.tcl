@@ -36,6 +36,15 @@ repair_timing -setup -repair_tns 100
 # Legal placement
 # ----------------------------------------------------------------------------
 
+# The partial blockages of the floorplan steer global placement only. The
+# legaliser takes the rows under them as blocked (DPL-0004 on their taps and
+# end caps), so they are removed first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 global_connect
 detailed_placement
 optimize_mirroring
