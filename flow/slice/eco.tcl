@@ -4,8 +4,9 @@
 
 # One round of repair on extracted parasitics: slew and capacitance, setup
 # with scan_en and test_mode held low, hold in every mode. The nets whose
-# pins changed lose their wires and are routed again; the router also works
-# on the markers that the routing stage left.
+# pins changed lose their wires and are routed again, while the router keeps
+# the wires of the others and works on the markers that the routing stage
+# left.
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
@@ -13,19 +14,34 @@ source [file join [file dirname [info script]] .. corners.tcl]
 set build_dir $::env(SLICE_BUILD)
 set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 6}]
 
+proc thread_count {} {
+  expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}
+}
+
 set clock_tree_built 1
 set repair_all_modes 1
 open_stage_corners $build_dir/route_unfilled.odb $::env(SLICE_SDC) {SS FF}
-set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+set_thread_count [thread_count]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
-proc read_routed_parasitics {spef} {
-  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-  write_spef $spef
+# Extraction reorders every wire in place and drops the router's patches
+# (97,393 on this slice), and the router then takes the stripped wires of
+# the untouched nets as they stand. Each database is therefore extracted in
+# a session of its own, from its saved file.
+proc read_routed_parasitics {database spef} {
+  set script [open $spef.tcl w]
+  puts $script "source [file join $::repo_dir flow common.tcl]"
+  puts $script "set_thread_count [thread_count]"
+  puts $script "read_kit_liberty SS"
+  puts $script "read_db $database"
+  puts $script "extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]"
+  puts $script "write_spef $spef"
+  close $script
+  exec openroad -no_init -no_splash -exit $spef.tcl >& $spef.log
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
@@ -46,7 +62,7 @@ proc report_eco_state {label report} {
   puts "$label: $count electrical violations"
 }
 
-read_routed_parasitics $build_dir/eco_before.spef
+read_routed_parasitics $build_dir/route_unfilled.odb $build_dir/eco_before.spef
 report_eco_state "before repair" $build_dir/eco_before.rpt
 
 # ----------------------------------------------------------------------------
@@ -152,11 +168,15 @@ detailed_route \
 
 save_stage $build_dir/eco_unfilled.odb
 
-read_routed_parasitics $build_dir/eco_after.spef
-report_eco_state "after repair" $build_dir/eco_after.rpt
-
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
 save_stage $build_dir/eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing after the round
+# ----------------------------------------------------------------------------
+
+read_routed_parasitics $build_dir/eco_unfilled.odb $build_dir/eco_after.spef
+report_eco_state "after repair" $build_dir/eco_after.rpt
