@@ -98,6 +98,12 @@ module ses_presorter
     return (unit / span) * 2 * span + (unit % span);
   endfunction
 
+  // Pair of a slot at distance 2^bit: the slot's index with that bit taken
+  // out, which is the unit that pair_low() maps back to the pair's low slot
+  function automatic int pair_unit(input int slot, input int bit_index);
+    return ((slot >> (bit_index + 1)) << bit_index) | (slot & ((1 << bit_index) - 1));
+  endfunction
+
   // ==========================================================================
   // Queue intake and collectors
   // ==========================================================================
@@ -229,7 +235,8 @@ module ses_presorter
   logic [TAG_BITS-1:0]     sort_tag [GROUP_SIZE];
   logic                    sort_pad [GROUP_SIZE];
   logic [GROUP_BITS-1:0]   sort_move [GROUP_SIZE];
-  logic [GROUP_BITS-1:0]   next_move [GROUP_SIZE];
+  logic [HALF-1:0]         pair_move [GROUP_BITS];
+  logic [HALF-1:0]         next_pair [GROUP_BITS];
   logic                    sort_load;
   logic                    sort_busy_next;
   logic                    sort_handoff;
@@ -296,12 +303,14 @@ module ses_presorter
     end
   end
 
-  // Each slot of a swapped pair takes its partner, at distance 2^bit
+  // Each slot of a swapped pair takes its partner, at distance 2^bit. The
+  // swap is stored once for the pair, as bit 'unit' of pair_move[bit], and
+  // both slots read it.
   always_comb begin
     logic swap;
     swap = 1'b0;
-    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
-      next_move[slot] = '0;
+    for (int bit_index = 0; bit_index < GROUP_BITS; bit_index++) begin
+      next_pair[bit_index] = '0;
     end
     for (int stage = 0; stage < STAGES; stage++) begin
       for (int unit = 0; unit < HALF; unit++) begin
@@ -313,9 +322,16 @@ module ses_presorter
             swap = sort_order[pair_low(stage, unit)] <
                    sort_order[pair_low(stage, unit) + stage_span(stage)];
           end
-          next_move[pair_low(stage, unit)][$clog2(stage_span(stage))]                     = swap;
-          next_move[pair_low(stage, unit) + stage_span(stage)][$clog2(stage_span(stage))] = swap;
+          next_pair[$clog2(stage_span(stage))][unit] = swap;
         end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+      for (int bit_index = 0; bit_index < GROUP_BITS; bit_index++) begin
+        sort_move[slot][bit_index] = pair_move[bit_index][pair_unit(slot, bit_index)];
       end
     end
   end
@@ -350,11 +366,11 @@ module ses_presorter
   // Moves are registered in the compare cycle and cleared for the next one,
   // so the exchange mux is selected from flops only
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+    for (int bit_index = 0; bit_index < GROUP_BITS; bit_index++) begin
       if (!rst_n || !sort_busy || sort_done || sort_apply) begin
-        sort_move[slot] <= '0;
+        pair_move[bit_index] <= '0;
       end else begin
-        sort_move[slot] <= next_move[slot];
+        pair_move[bit_index] <= next_pair[bit_index];
       end
     end
   end

@@ -310,3 +310,93 @@ each run that decided something is in the file named in the last column.
      - 7,336 violations after nine passes
      - --
      - top_route.rst
+   * - slice repair round, extraction apart (748dd52)
+     - ses_slice
+     - repair, first routing pass
+     - -295.9 (estimate)
+     - -28.9 (estimate)
+     - -15.5 (estimate)
+     - --
+     - 70,735 after the first pass
+     - --
+     - slice_eco.rst
+   * - slice rebuild, 16 um bank channel (7327b82)
+     - ses_slice
+     - GDS
+     - -2.8 (placed)
+     - -0.03 (placed)
+     - -18.1 (clock tree, FF)
+     - 1,627
+     - 940 markers after five passes
+     - 8,641 (routed)
+     - slice_rebuild.rst
+   * - slice sign-off 2, whole run (7327b82)
+     - ses_slice
+     - sign-off
+     - -394.4
+     - -184.1
+     - -109.4 (FF)
+     - 1,627
+     - 938 rule violations, 125 deck markers
+     - 8,641
+     - slice_rebuild.rst
+   * - top place 7, stream resets, 16 um west strip (7327b82)
+     - ses_top
+     - detailed placement
+     - -268.1
+     - -1.34
+     - not timed
+     - --
+     - --
+     - --
+     - top_third_pass.rst
+   * - top cts 3 (7327b82)
+     - ses_top
+     - clock tree
+     - -402.5 (flow only); -186.3 functional
+     - --
+     - -79.0 (FF)
+     - --
+     - --
+     - --
+     - top_third_pass.rst
+   * - top global route 3 (7327b82)
+     - ses_top
+     - global route
+     - -691.4
+     - --
+     - -342.1 (FF)
+     - 1,719
+     - --
+     - --
+     - top_third_pass.rst
+   * - top route 3 (7327b82)
+     - ses_top
+     - GDS
+     - --
+     - --
+     - --
+     - 1,719
+     - 57 violations after four passes
+     - --
+     - top_third_pass.rst
+   * - top sign-off 3, three parts (7327b82)
+     - ses_top
+     - sign-off, cut off by a machine stop
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_third_pass.rst
+   * - slice bench after the presorter change
+     - ses_slice
+     - lock, design, bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_fourth_pass.rst

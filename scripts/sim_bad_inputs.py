@@ -62,8 +62,8 @@ def scan_enable_low(lines):
 # The stream FIFO pointers of the egress lose their reset
 def remove_egress_reset(lines):
     for number in range(len(lines) - 1):
-        if "if (!rst_n)" in lines[number] and "write_position_q[s] <=" in lines[number + 1]:
-            lines[number] = lines[number].replace("if (!rst_n)", "if (1'b0)")
+        if "if (!stream_rst_n[s])" in lines[number] and "write_position_q[s] <=" in lines[number + 1]:
+            lines[number] = lines[number].replace("if (!stream_rst_n[s])", "if (1'b0)")
             return f"reset of the stream FIFO pointers removed at line {number + 1}"
     sys.exit("sim_bad_inputs: stream FIFO reset not found")
 

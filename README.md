@@ -19,16 +19,20 @@ and ingest green, seal monitor yellow, egress orange, banks dark grey).
 ## Status
 
 Both levels have been taken from synthesis to GDS at full size. The slice
-has had its first whole sign-off run, and the top part of one. The design is not signed off. Each
-figure below names the run and commit that made it, and the open items are
-listed under Open.
+has had two whole sign-off runs, the last on the rebuild of commit 7327b82.
+The top was rebuilt at the same commit and routed, and its sign-off ran in
+three parts that together hold every check. The design is not signed off.
+Each figure below names the run and commit that made it, and the open items
+are listed under Open.
 
 RTL freeze: the RTL was frozen at commit 46d78ee. Since then, the top's two
-register arrays that were clock gated (egress stream FIFO entries and the
-ingest skid buffer) became enable registers, because the top's clock tree put
-their gates far ahead of the registers that drive the enables
-(`runs/top_route.rst`, section 2). Later RTL changes need a reason from a
-report, a review or a failing test.
+register arrays that were clock gated became enable registers
+(`runs/top_route.rst`, section 2), and at commit 7327b82 each egress stream
+got a reset register of its own, the FIFO write enables came from two
+registers, and the core reset in test mode passes the synchronizer's first
+stage (`runs/top_third_pass.rst`, section 1). Each change names the report
+line that called for it. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed:
 
@@ -36,18 +40,16 @@ Closed:
   figures (`make model`)
 - RTL of every unit at full size: eight slices with six `fakeram_256x64` each
   (48 macros), `GROUP_SIZE` = 8
-- self-checking testbench: all eleven runs pass at the top; mutants 27 of 30 at
-  the top and 26 of 30 at the slice (17 of 20 in control logic at both), and
-  coverage of 99.2% of lines and 97.6% of branches at the top and 99.8% and
-  99.2% at the slice; mutants and coverage run in CI
+- self-checking testbench: all runs pass at the top (16 of 16 items); mutants
+  27 of 30 at the top and 26 of 30 at the slice (17 of 20 in control logic at
+  both), and coverage of 99.2% of lines and 97.6% of branches at the top and
+  99.8% and 99.2% at the slice; mutants and coverage run in CI
 - SDC of both levels in the modes func, shift, capture and mbist
-- scan: eight chains of 1,357 flops in each slice; eight top chains of 12,152
-  to 12,154 flops, each its top segment followed by the slices in the plan's
-  order, with a lockup latch at every crossing between clock trees
-  (`runs/top_cts.rst`)
-- clock trees at both levels; the slice trunk in the channel between the rows
-  and the top's registers balanced to the slices' insertion delay within
-  15 ps at SS (`runs/top_route.rst`)
+- scan: eight chains of 1,357 flops in each slice; eight top chains, each its
+  top segment followed by the slices in the plan's order, with a lockup latch
+  at every crossing between clock trees (`runs/top_cts.rst`)
+- slice static drop 0.48% (VDD) and 0.44% (VSS) against 0.6%, with M5 straps
+  every 2.7 um (`runs/slice_rebuild.rst`)
 - own checks with a make target each, each seen to fail on a bad input: scan
   shift through every chain, MBIST on the netlists, four-state reset run in
   Icarus (`doc/test_checks.rst`), and the physical checks of
@@ -55,47 +57,33 @@ Closed:
 
 Open:
 
-- the top's first sign-off run was split into parts; its function and logic
-  parts finished (structure, levels, goals and record fail), and of its
-  layout part placement, macros and grid pass and lvs fails with 42 shorts.
-  Of its timing part, parasitics and corners pass, slack fails (func setup
-  -643.5 ps at SS from the east strip's reset, hold -247.8 ps at FF) and
-  electrical fails (1,613 pins over 320 ps slew); clocks, sdc, constrained,
-  exceptions, routing, drc, power and drop had not finished when this work
-  was landed.
-  Flat timing and the BIST against workload power on the routed netlists had
-  not finished either (`runs/top_route.rst`, section 7)
-- the slice's first whole sign-off run failed rtl, structure, routing, ir,
-  drc, lvs, clocks and record, with slack and electrical open; each miss is
-  in `signoff/pending` with its figure (`runs/slice_signoff.rst`). Routing,
-  drc and lvs misses sit at one spot, where the channel between the west bank
-  stacks opens into the macro-free band; drop is 1.47% against 0.6%
-- synthesis now keeps register arrays and state encodings (for the rtl
-  check), so both levels rebuild from synthesis; the slice's figures here
-  come from its database of commit b67d273 and the top's from commit f279a6c
-- the slice's repair round after routing (`make slice-eco`) is a trial: its
-  repair cut setup from -420.9 to -295.9 ps and hold from -131.5 to -15.5 ps
-  (estimates), but its route did not take the existing wires as routed
-  (`runs/slice_signoff.rst`, section 4)
-- the slice's hold repair needs 7,046 delay cells, which take it from 65% to
-  73% utilization, and the slice is 51,279 cells after the clock tree, against
-  the planned 24,000 and the limit of 48,000 (`runs/slice_cts.rst`)
-- top timing: the egress FIFO write enables (each now drives 134 enable
-  multiplexers) and the east strip's reset miss by about 500 ps after the
-  tree; both need a register of their own close to their loads
-  (`runs/top_route.rst`)
-- top routing: global route overflows by 13,444 at both ends of the channel
-  between the slice rows (`runs/top_route.rst`)
-- top detailed routing leaves 7,336 violations after nine passes, where
-  global routing overflowed (`runs/top_route.rst`)
+- the top's fourth pass is being built (`runs/top_fourth_pass.rst`)
+- the slice's second whole sign-off run (`runs/slice_rebuild.rst`) failed only
+  on drop's pending row, which is now removed; it has open slack (setup
+  -394.4 ps at SS in the merger, hold -109.4 ps at FF, feedthroughs -325.4 ps),
+  clocks (port skew 97.2 ps against 45 ps, clock slew 511.8 ps at TT against
+  60 ps), electrical (999 pins over 320 ps), routing (938), drc (125 markers),
+  lvs (78 shorts) and rtl (three merged move registers of the presorter);
+  each is in `signoff/pending` with its figure
+- the slice's routing misses sit over the top-left corner of the east bank
+  stack and in the band above it, where the bank channel's wires turn east;
+  the 16 um channel moved them by about 8 um and did not remove them
+- the slice's repair round after routing (`make slice-eco`) now extracts in a
+  session of its own, which cured the router's 620,389 markers; whether its
+  routing converges is not yet shown (`runs/slice_eco.rst`)
+- the slice's hold repair needs 7,123 delay cells, and the slice is 51,577
+  cells after routing, against the planned 24,000 and the limit of 48,000
+- the top's clock tree spreads its own registers over about 330 ps (the west
+  strip latest), and hold repair needed 8,779 delay cells
+  (`runs/top_third_pass.rst`, section 3)
 - the slice port `stat_busy` is not used at the top, so its logic serves
   nothing (mutant report); the port is to be removed or connected
-- outline: 685.2 x 296.5 um (2.3:1); two rows of slices 152.9 um wide fix the
+- outline: 692.9 x 296.5 um (2.34:1); two rows of slices 152.9 um wide fix the
   width, so about 2:1 cannot be met with this slice
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
-- CI took 35 minutes on a clean clone at commit 0b7d4fa, against an aim of
-  20 minutes
+- CI took 35 minutes on a clean clone at commit 61fe8ae, against an aim of
+  20 minutes; the two benches now run side by side
 
 ## Targets and results
 
@@ -153,6 +141,7 @@ floorplan and scan check on the slice after detailed placement. Other targets:
 | `make slice-cts`, `slice-route`, `slice-final`, `slice-gds` | slice clock tree, global and detailed routing, final database, netlist, SPEF and GDS |
 | `make slice-views` | slice LEF and one Liberty view per corner, each in a session of its own, from the routed slice |
 | `make slice-views-cts` | the same views from the slice's clock tree stage, so that the top can start early |
+| `make slice-eco` | one repair round on the routed slice, a trial outside the chain |
 | `make slice-handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the slice in `build/handoff/ses_slice` |
 | `make top-place`, `top-cts`, `top-route`, `top-gds` | top stages with the slice views (`TOP_SLICE_VIEWS` picks them) |
 | `make top-bumps` | regenerates the supply bumps of `signoff/ses_top_power.toml` |
