@@ -400,3 +400,23 @@ each run that decided something is in the file named in the last column.
      - --
      - --
      - top_fourth_pass.rst
+   * - slice pass 4, presorter pair moves (c981203)
+     - ses_slice
+     - sign-off
+     - -336.5
+     - -96.3
+     - -93.7 (FF)
+     - 798
+     - 171 rule violations, 5 deck markers
+     - 8,619
+     - top_fourth_pass.rst
+   * - top pass 4 (c981203)
+     - ses_top
+     - sign-off
+     - -456.6
+     - -188.0
+     - -335.8
+     - 1,355
+     - 12 rule violations, 53,990 deck markers
+     - 8,436
+     - top_fourth_pass.rst
