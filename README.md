@@ -18,21 +18,21 @@ and ingest green, seal monitor yellow, egress orange, banks dark grey).
 
 ## Status
 
-Both levels have been taken from synthesis to GDS at full size. The slice
-has had two whole sign-off runs, the last on the rebuild of commit 7327b82.
-The top was rebuilt at the same commit and routed, and its sign-off ran in
-three parts that together hold every check. The design is not signed off.
-Each figure below names the run and commit that made it, and the open items
-are listed under Open.
+Figures of this section come from commit c981203 (`runs/top_fourth_pass.rst`)
+unless a row names another. Both levels were taken from synthesis to GDS at
+full size, and `signoff run` ran whole at both levels in the four modes
+`func`, `shift`, `capture` and `mbist` at SS, TT and FF. The design is not
+signed off: every miss stands in `signoff/pending` with its figure.
 
-RTL freeze: the RTL was frozen at commit 46d78ee. Since then, the top's two
-register arrays that were clock gated became enable registers
-(`runs/top_route.rst`, section 2), and at commit 7327b82 each egress stream
-got a reset register of its own, the FIFO write enables came from two
-registers, and the core reset in test mode passes the synchronizer's first
-stage (`runs/top_third_pass.rst`, section 1). Each change names the report
-line that called for it. Later RTL changes need a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL is frozen at commit c981203. Since the first freeze
+(46d78ee), the top's two clock-gated register arrays became enable registers
+(`runs/top_route.rst`, section 2); at 7327b82 each egress stream got a reset
+register of its own, the FIFO write enables came from two registers, and the
+core reset in test mode passes the synchronizer's first stage
+(`runs/top_third_pass.rst`, section 1); at c981203 the presorter stores each
+exchange pair's move once (`runs/top_fourth_pass.rst`, section 1). Each change
+names the report line that called for it. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 Closed:
 
@@ -42,44 +42,50 @@ Closed:
   (48 macros), `GROUP_SIZE` = 8
 - self-checking testbench: all runs pass at the top (16 of 16 items); mutants
   27 of 30 at the top and 26 of 30 at the slice (17 of 20 in control logic at
-  both), and coverage of 99.2% of lines and 97.6% of branches at the top and
-  99.8% and 99.2% at the slice; mutants and coverage run in CI
+  both), coverage of 99.8% of lines and 99.2% of branches at the slice and
+  above 97% at the top; mutants and coverage run in CI
 - SDC of both levels in the modes func, shift, capture and mbist
-- scan: eight chains of 1,357 flops in each slice; eight top chains, each its
-  top segment followed by the slices in the plan's order, with a lockup latch
-  at every crossing between clock trees (`runs/top_cts.rst`)
-- slice static drop 0.48% (VDD) and 0.44% (VSS) against 0.6%, with M5 straps
-  every 2.7 um (`runs/slice_rebuild.rst`)
-- own checks with a make target each, each seen to fail on a bad input: scan
-  shift through every chain, MBIST on the netlists, four-state reset run in
-  Icarus (`doc/test_checks.rst`), and the physical checks of
-  `doc/physical_checks.rst`
+- scan: eight chains of 1,355 to 1,356 flops in each slice; eight top chains,
+  each its top segment followed by the slices in the plan's order, with a
+  lockup latch at every crossing between clock trees; shift simulation passes
+  through every chain of the routed netlists of both levels
+- slice checks that pass in the whole run: rtl (every register matched),
+  structure, equiv, gatesim, crossings, grid, placement, macros, power, ir
+  (0.48% VDD, 0.43% VSS against 0.6%, estimate)
+- own checks, each seen to fail on a bad input: scan shift, MBIST in
+  simulation of the routed netlists (5,308 core cycles), four-state reset
+  run, Vt mix (0% SLVT), stitching wire (2.85% slice, 3.61% top)
 
 Open:
 
-- the top's fourth pass is being built (`runs/top_fourth_pass.rst`)
-- the slice's second whole sign-off run (`runs/slice_rebuild.rst`) failed only
-  on drop's pending row, which is now removed; it has open slack (setup
-  -394.4 ps at SS in the merger, hold -109.4 ps at FF, feedthroughs -325.4 ps),
-  clocks (port skew 97.2 ps against 45 ps, clock slew 511.8 ps at TT against
-  60 ps), electrical (999 pins over 320 ps), routing (938), drc (125 markers),
-  lvs (78 shorts) and rtl (three merged move registers of the presorter);
-  each is in `signoff/pending` with its figure
-- the slice's routing misses sit over the top-left corner of the east bank
-  stack and in the band above it, where the bank channel's wires turn east;
-  the 16 um channel moved them by about 8 um and did not remove them
-- the slice's repair round after routing (`make slice-eco`) now extracts in a
-  session of its own, which cured the router's 620,389 markers; whether its
-  routing converges is not yet shown (`runs/slice_eco.rst`)
-- the slice's hold repair needs 7,123 delay cells, and the slice is 51,577
-  cells after routing, against the planned 24,000 and the limit of 48,000
-- the top's clock tree spreads its own registers over about 330 ps (the west
-  strip latest), and hold repair needed 8,779 delay cells
-  (`runs/top_third_pass.rst`, section 3)
-- the slice port `stat_busy` is not used at the top, so its logic serves
-  nothing (mutant report); the port is to be removed or connected
-- outline: 692.9 x 296.5 um (2.34:1); two rows of slices 152.9 um wide fix the
-  width, so about 2:1 cannot be met with this slice
+- slice (`signoff/pending`): setup -336.5 ps at SS in the merger (out_pair to
+  a bank address), hold -93.7 ps at FF, feedthroughs 317.9 ps over their
+  bound, port skew 79.6 ps against 45 ps, clock slew 355.1 ps at TT against
+  60 ps, 1,062 pins over the 320 ps slew limit, 171 router violations, 5 deck
+  markers and 29 shorts, all at the band above the east bank stack
+- top (`signoff/pending`): setup -456.6 ps, hold -335.8 ps from the slices'
+  outputs, port skew 213.6 ps, 1,515 pins over the slew limit, 12 router
+  violations and 5 shorts (two of VSS to scan outputs on V6), 53,980 V6
+  spacing markers in the grid's via arrays, static drop 2.53% of VDD against
+  1.8% and a VSS bump on no VSS wire, and a LEF mismatch: this pass was
+  floorplanned on the slice's placement-stage LEF and its clock tree balanced
+  to the slice's clock-tree-stage latency (364.3 ps against 277.3 ps routed);
+  `make top-gds` from a clean build reads the final views throughout and has
+  not yet been run whole
+- no level passes its own run yet, so the top's levels check stays open, and
+  neither level has a row in `runs/signoff.csv`
+- flat timing on the routed netlists fails (setup -656.3 ps, hold -246.1 ps);
+  the power comparison of the BIST run against the throughput run stopped
+  with a tool error on the routed netlists (a memory model that no target
+  writes in a fresh build), so it is not measured on this pass
+- the slice's repair round after routing (`make slice-eco`) has not shown that
+  its routing converges (`runs/slice_eco.rst`)
+- hold repair needs 6,960 delay cells in the slice and 7,739 at the top; the
+  slice is 51,307 placed cells against the planned 24,000 and the limit of
+  48,000
+- the slice port `stat_busy` is not used at the top (mutant report)
+- outline: 692.9 x 296.5 um (2.34:1) at 55.15%; two rows of slices 152.9 um
+  wide fix the width, and 2:1 at 54% needs about 646.6 x 324.4 um
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
 - CI took 35 minutes on a clean clone at commit 61fe8ae, against an aim of
@@ -101,24 +107,24 @@ are estimates.
 | Slice after the clock tree, setup / hold | met | -141.6 ps (scan_out under the functional budget, flow only) / -25.7 ps at FF | `runs/slice_cts.rst`, 46d78ee |
 | Top placed WNS / TNS | within 5% of 909 ps (-45 ps) | -233.2 ps / -8.45 ns | `runs/top_route.rst`, fd11674 |
 | Top after the clock tree, setup / hold | met | -497.5 ps functional (egress FIFO write enables) / -126.2 ps | `runs/top_route.rst`, f279a6c, estimate |
-| Slice global route overflow | none | 1,739 | `runs/slice_route.rst`, be0b2b5 |
-| Slice detailed route markers | none | 694 after five passes; 668 rule violations in sign-off | `runs/slice_route.rst`, d8c953d; `runs/slice_signoff.rst` |
-| Top global route overflow | none | 13,444 (first pass 58,243) | `runs/top_route.rst`, f279a6c |
-| Top detailed route violations | none | 7,336 after nine passes | `runs/top_route.rst`, f279a6c |
-| Stitching wirelength | at most 5% | 2.88% slice, 3.36% top (routed wire) | `doc/physical_checks.rst` |
-| BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); the run on the routed netlists had not finished | `doc/physical_checks.rst` |
-| Slice cells | planned 24,000, limit 48,000 | 51,279 after the clock tree | `runs/slice_cts.rst` |
+| Slice global route overflow | none | 798 | `runs/top_fourth_pass.rst`, c981203 |
+| Slice detailed route markers | none | 177 after five passes; 171 rule violations in sign-off | `runs/top_fourth_pass.rst`, c981203 |
+| Top global route overflow | none | 1,355 | `runs/top_fourth_pass.rst`, c981203 |
+| Top detailed route violations | none | 12 after nine passes | `runs/top_fourth_pass.rst`, c981203 |
+| Stitching wirelength | at most 5% | 2.85% slice, 3.61% top (routed wire) | `make scan-wirelength`, c981203 |
+| BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); not measured on the routed netlists of c981203 (tool error) | `doc/physical_checks.rst` |
+| Slice cells | planned 24,000, limit 48,000 | 51,307 placed (8,619.4 um2, macros 4,213.4 um2) | `runs/top_fourth_pass.rst`, c981203 |
 | Top own cells | planned 15,000, limit 30,000 | 48,735 after routing (fill, taps and decap left out) | `runs/top_route.rst` |
 | SLVT share | at most 32% of cells | 0% (both levels, routed) | `doc/physical_checks.rst` |
 | Scan chains, slice | 8, lengths within 2% | 8 x 1,357 flops; shift simulation passes on the routed netlist | `runs/slice_place.rst`, `doc/test_checks.rst` |
 | Scan chains, top | 8, lengths within 2% | 12,152 to 12,154 flops (0.016%); shift simulation passes on the routed netlists (24,948 cycles, no bit error) | `runs/top_cts.rst`, `doc/test_checks.rst` |
-| Outline | about 2:1 at 54% | 685.2 x 296.5 um, 2.3:1, 55.47% of the core | `runs/top_route.rst` |
-| Channels between slices | at most 12 um | 4.3 um vertical, 10.25 um between rows | `runs/top_place.rst` |
+| Outline | about 2:1 at 54% | 692.9 x 296.5 um, 2.34:1, 55.15% of the core | `make utilization`, c981203 |
+| Channels between slices | at most 12 um | 4.32 um vertical, 11.88 um between rows | `make utilization`, c981203 |
 | Macro-free band in the slice | at least 30 um | 33.6 um | `runs/slice_place.rst` |
-| Slice routed setup / hold | met | -420.9 ps at SS / -112.6 ps at FF, sign-off's extraction | `runs/slice_signoff.rst`, b67d273 |
-| Slice slew | at most 320 ps | 924 pins over, worst 900 ps | `runs/slice_signoff.rst`, b67d273 |
-| Static IR drop | 0.6% slice, 1.8% top | slice 1.47% (VSS), 1.43% (VDD); top not finished | `runs/slice_signoff.rst`, `runs/top_route.rst` |
-| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF FAIL, 19 checks pass, 8 fail, 2 open; top: function and logic checks pass but structure (now listed), lvs 42 shorts, levels, goals and record; slack fails (func setup -643.5 ps at SS, hold -247.8 ps at FF), electrical fails (1,613 pins over); clocks, sdc, constrained, exceptions, routing, drc, power and drop had not finished | `runs/slice_signoff.rst`, `runs/top_route.rst` |
+| Slice routed setup / hold | met | -336.5 ps at SS / -93.7 ps at FF, sign-off's extraction | `runs/top_fourth_pass.rst`, c981203 |
+| Slice slew | at most 320 ps | 1,062 pins over, worst 832 ps | `runs/top_fourth_pass.rst`, c981203 |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.48% (VDD), 0.43% (VSS); top 2.53% (VDD), VSS not analysed (bump on no VSS wire); estimates | `runs/top_fourth_pass.rst`, c981203 |
+| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF FAIL, 21 pass, open routing, drc, lvs, slack, clocks, electrical, record; top: SIGNOFF FAIL, 18 pass, misses in structure/goals rows (removed), macros, routing, ir, drc, clocks, lvs, slack, electrical, levels, record | `runs/top_fourth_pass.rst`, c981203 |
 
 ## Build and test
 
