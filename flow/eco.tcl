@@ -12,8 +12,13 @@
 #                    changed: only the nets whose pins changed or are new
 #   eco_max_wire     longest unbuffered wire for repair_design, 0 for none
 #   eco_hold_margin  hold margin of the repair, in ps
-# and may define a procedure eco_edits, which edits the database after the
-# wires' signatures are taken and before repair.
+#   eco_hold_setup_margin  setup slack that hold repair keeps, in ps (25)
+#   eco_mend_hold    {hold_margin cells}: one delay cell for each endpoint
+#                    below hold_margin, ahead of the repairs (none)
+# and may define two procedures: eco_edits_before_routing, which edits the
+# netlist after the wires' signatures are taken and before the incremental
+# global route starts, and eco_edits, which runs once it has started and
+# before repair.
 #
 # One round of repair on extracted parasitics: slew and capacitance, setup
 # with scan_en and test_mode held low, a later clock for registers that still
@@ -37,6 +42,9 @@ if {![info exists eco_output]} {
 }
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 25
+}
+if {![info exists eco_hold_setup_margin]} {
+  set eco_hold_setup_margin 25
 }
 if {$eco_reroute ni {all changed}} {
   error "eco_reroute is $eco_reroute, not all or changed"
@@ -125,11 +133,30 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# A level may edit the netlist before the incremental global route starts,
+# in a procedure eco_edits_before_routing. Removing a buffer while it runs
+# merges the routes of the buffer's two nets, and on a detail-routed
+# database, whose routes end at the pins' access points and not at the
+# buffer's pin positions, the merge stops with GRT-0703.
+if {[info procs eco_edits_before_routing] ne ""} {
+  eco_edits_before_routing
+}
+
 global_route -start_incremental
 
 # A level may edit the database before repair, in a procedure eco_edits
 if {[info procs eco_edits] ne ""} {
   eco_edits
+}
+
+# With eco_mend_hold set to {hold_margin cells}, each endpoint below that
+# hold margin first gets one delay cell on its fastest path, where setup
+# keeps eco_hold_setup_margin (flow/mend_hold.tcl). It runs ahead of the
+# repairs, while the extracted parasitics still fit the netlist.
+if {[info exists eco_mend_hold]} {
+  source [file join $::repo_dir flow mend_hold.tcl]
+  lassign $eco_mend_hold mend_margin mend_cells
+  mend_hold $mend_margin $eco_hold_setup_margin $mend_cells $build_dir/${eco_output}_before.spef
 }
 
 # As in the earlier stages, the slew limit stands 20% below sign-off's, since
@@ -213,8 +240,20 @@ delay_missed_captures BUFx4_ASAP7_75t_R
 # driver. The stream credit input of the sixth run had its buffer 40 um from
 # the pin (8.8 fF on the port, 61 ps to the buffer's output at SS) and missed
 # by 9.0 ps after repair.
+# A clock port is left out: its slack is the worst of every path that its
+# clock launches, and its first buffer is the clock tree's root (in the top's
+# round of this pass, clk read -211.6 ps and its entry buffer was moved).
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set moved_buffers [dict create]
 foreach port [all_inputs] {
+  if {[get_full_name $port] in $clock_sources} {
+    continue
+  }
   set slack [get_property $port slack_max]
   if {$slack eq "INF" || $slack >= 0} {
     continue
@@ -232,13 +271,13 @@ foreach port [all_inputs] {
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Hold repair keeps 25 ps of setup slack, for the same reason: in the
-# seventh run two delay cells on an ingest input met hold in the flow and
-# broke its setup at sign-off.
+# Hold repair keeps eco_hold_setup_margin of setup slack, 25 ps unless the
+# level sets it, for the same reason: in the seventh run two delay cells on
+# an ingest input met hold in the flow and broke its setup at sign-off.
 # Hold repair stops at its buffer limit with an error (RSZ-0060) and keeps
 # what it inserted, so the round goes on to routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 25 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
 

@@ -118,7 +118,7 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.stamp
 # A second round on the first one's routed database, which routes only the
 # nets whose pins change
 $(SLICE_BUILD)/touchup.stamp: $(SLICE_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(SLICE_BUILD)/eco.stamp flow/slice/touchup.tcl flow/eco.tcl $(FLOW_CORNERS) $(SLICE_SDCS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(SLICE_BUILD)/eco.stamp flow/slice/touchup.tcl flow/eco.tcl flow/mend_hold.tcl $(FLOW_CORNERS) $(SLICE_SDCS) $(FLOW_COMMON)
 
 $(SLICE_BUILD)/touchup.odb: $(SLICE_BUILD)/touchup.stamp
 	@$(call SLICE_RUN,touchup)

@@ -30,7 +30,7 @@ TOP_RUN  = cd . && $(TOP_ENV) /usr/bin/time -f "top $(1) wall %e s" \
            > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }; \
            tail -1 $(TOP_BUILD)/$(1).log
 
-.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-final top-gds top-bumps top-check-scan top-image FORCE
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-touchup top-final top-gds top-bumps top-check-scan top-image FORCE
 
 FORCE:
 
@@ -42,6 +42,7 @@ top-place:     $(TOP_BUILD)/place.odb
 top-cts:       $(TOP_BUILD)/cts.odb
 top-route:     $(TOP_BUILD)/route.odb
 top-eco:       $(TOP_BUILD)/eco.odb
+top-touchup:   $(TOP_BUILD)/touchup.odb
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 
@@ -121,8 +122,15 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	@$(call TOP_RUN,eco)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/eco.stamp flow/top/final.tcl flow/final.tcl $(FLOW_COMMON)
+# Detailed routing again on the repair round's database
+$(TOP_BUILD)/touchup.stamp: $(TOP_BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco.stamp flow/top/touchup.tcl $(FLOW_COMMON)
+
+$(TOP_BUILD)/touchup.odb: $(TOP_BUILD)/touchup.stamp
+	@$(call TOP_RUN,touchup)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/touchup.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/touchup.stamp flow/top/final.tcl flow/final.tcl $(FLOW_COMMON)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	@$(call TOP_RUN,final)

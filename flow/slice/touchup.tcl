@@ -10,6 +10,16 @@
 # the rest of the routing stands. Setup is repaired to 10 ps above zero,
 # since the flow's extraction gave the feedthrough's sign-off slack to the
 # picosecond.
+#
+# In the eleventh run the stream credit input missed hold at FF by 1.25 ps
+# at sign-off (4.0 ps in the flow) with 24.8 ps of setup slack at SS (28.4
+# in the flow), and hold repair put no delay cell on it (RSZ-0064), with a
+# setup margin of 25 ps and again with 8. A delay cell costs about twice as
+# much at SS as it gains at FF. The round therefore first gives each
+# endpoint below 2 ps of hold one delay cell on its fastest path
+# (flow/mend_hold.tcl), where setup keeps 8 ps; on that database a BUFx2 of
+# the low threshold ahead of the register's D was estimated at +5.3 ps of
+# hold and 9.1 ps of setup. Hold repair then keeps 8 ps of setup as well.
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
@@ -26,4 +36,6 @@ set eco_reroute      changed
 set eco_max_wire     0
 set eco_setup_margin 10
 set eco_hold_margin  5
+set eco_hold_setup_margin 8
+set eco_mend_hold    {2 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}}
 source [file join [file dirname [info script]] .. eco.tcl]

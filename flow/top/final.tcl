@@ -5,5 +5,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
 
 set build_dir $::env(TOP_BUILD)
-set final_source eco
+set final_source touchup
 source [file join [file dirname [info script]] .. final.tcl]
