@@ -520,3 +520,13 @@ each run that decided something is in the file named in the last column.
      - 9 router violations
      - --
      - closure_pass.rst
+   * - slice run 12, one delay cell at the credit input (44f7f06): SIGNOFF PASS
+     - ses_slice
+     - sign-off
+     - +0.18
+     - 0.00
+     - +5.0 (FF)
+     - 0
+     - none
+     - 8,958
+     - closure_pass.rst

@@ -185,3 +185,58 @@ for changed nets after repair), or run ahead of detailed routing. The
 routed top's -3,338 ps comes through those buffers, as on the rebuild of
 the previous pass. No final database, GDS or sign-off of the top exists in
 this pass.
+
+6. Slice, twelfth run: SIGNOFF PASS (44f7f06)
+===============================================
+
+The twelfth run is the eleventh run's database from its first repair round
+on, with the second round (``flow/slice/touchup.tcl``) run again under
+44f7f06. Only the second round changed, so the first round's database was
+kept (``make -o build/ses_slice/eco.odb slice-gds slice-views``, since
+``flow/eco.tcl`` changed in ways that the slice's first round does not use:
+the hook ahead of the incremental global route, the clock-port exclusion
+and the delay-cell step). A clean make runs every stage.
+
+Diagnosis. In the eleventh run, sign-off read hold -1.25 ps at FF from
+egress_credit_in[0] to u_egress.credits[2] (the flow read -4.0 ps), with
+24.8 ps of setup at SS (28.4 in the flow). Hold repair puts its delay
+cells on the driver's net ahead of every load, where a cell of about 9 ps
+at FF costs about 20 ps at SS; it left the endpoint with RSZ-0064 under a
+setup margin of 25 ps, and again under 8 ps (first try of this pass, 703 s).
+
+Fix. ``flow/mend_hold.tcl`` gives each endpoint below 2 ps of hold one delay
+cell in front of one load pin of its fastest path, chosen by trial among
+BUFx2 (low and regular threshold) and HB1xp67, where setup through the new
+cell keeps 8 ps. Its trial lines in the second round:
+
+.. code-block:: text
+
+    mend_hold: 1 endpoints below 2 ps of hold
+    mend_hold:   BUFx2_ASAP7_75t_L before u_egress.credits[2]_reg/D: hold 5.2 ps, setup 9.2 ps
+    mend_hold:   BUFx2_ASAP7_75t_R before u_egress.credits[2]_reg/D: hold 7.0 ps, setup 1.5 ps
+    mend_hold:   HB1xp67_ASAP7_75t_R before u_egress.credits[2]_reg/D: hold 7.5 ps, setup 0.1 ps
+    mend_hold:   BUFx2_ASAP7_75t_L before input3/A: hold 8.5 ps, setup 0.1 ps
+    mend_hold: u_egress.credits[2]_reg/D, hold -4.1 ps, BUFx2_ASAP7_75t_L before u_egress.credits[2]_reg/D: hold 5.2 ps, setup 9.2 ps (estimated)
+
+The round then ended at +0.18 ps setup and +3.96 ps hold in the flow's
+extraction, with no routing marker and no electrical miss (781 s; final
+68 s). The whole ``signoff run --record`` (``-j 7``, 1,859 s):
+
+.. code-block:: text
+
+    PASS  slack        72 of 72 items passed, 716 s
+    PASS  clocks       20 of 20 items passed, 1856 s
+    figures: ... cell_area_um2=8957.9 ... power_mw=55.208 period_ns=0.909 setup_slack_ns=0.000178 hold_slack_ns=0.005037 timed_endpoints=98098 ...
+    SIGNOFF PASS ses_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+At sign-off the credit register has 2.3 ps of setup at SS and 9.0 ps of
+hold at FF. The worst setup is the feedthrough egress_in_key[164] to
+egress_out_key[228], +0.18 ps at SS in every mode; the worst hold +5.0 ps
+at FF, at an SRAM write data pin. Clock port skew 28.6 ps at SS (limit
+45.45), clock pin slew 38.8 ps at TT (limit 60); static drop 0.36% of VSS
+and 0.24% of VDD (limit 0.6%, an estimate on the SRAM's typical view);
+power 55.2 mW. The views' mean register latency is 253.2 ps at SS, 176.9
+at TT and 133.6 at FF. The figures are in ``runs/signoff.csv``.
+
+Margins this thin (0.18 ps of setup at a feedthrough) leave no room for a
+change of the slice: any change reruns this sign-off.
