@@ -240,3 +240,122 @@ at TT and 133.6 at FF. The figures are in ``runs/signoff.csv``.
 
 Margins this thin (0.18 ps of setup at a feedthrough) leave no room for a
 change of the slice: any change reruns this sign-off.
+
+7. Top repair round, routing again, first whole run of this pass (44f7f06)
+===============================================
+
+The top's repair round ran on the routed top of section 5 (slice tenth-run
+views up to routing) with the slice's eleventh-run views
+(``make -o build/ses_top/route.odb top-eco``). The buffers between abutting
+slices now come off before the incremental global route starts
+(``eco_edits_before_routing``), every net between slices loses its wires,
+and each of them has a load pin taken off and put back once the route has
+started, so that the router gives it new guides. GRT-0703 did not recur.
+The round, from its log (3,054 s on 8 threads):
+
+.. code-block:: text
+
+    worst slack max -3338.36
+    worst slack min -63.30
+    before repair: 682 electrical violations
+    eco: 339 buffers on nets between slices
+    eco: 4268 nets between slices, 4268 of them lost their wires
+    [INFO RSZ-0034] Found 497 slew violations.
+    final |  0 | 1402 |  0 | 19 | 372 | +0.0% | -211.630 | -35566.8 | -9352.5 | 283 | u_egress.g_stream\[4\].g_bank\[0\].g_entry\[0\].word_q\[126\]_reg/D
+    eco: clk misses -211.6 ps, clock_entry moved beside its pin
+    [INFO RSZ-0032] Inserted 320 hold buffers.
+    eco: 4119 nets changed their pins, 573 nets are new
+    worst slack max -303.17
+    worst slack min -51.06
+    after repair: 147 electrical violations
+
+The port-buffer step took the clock port for a missed input, since a clock
+port's slack is the worst of every path that its clock launches, and moved
+the top's clock entry buffer 1 um onto its pin. Clock ports are left out of
+that step from 44f7f06 on; this database still has the move.
+
+The round routes only changed nets, in eight passes, and ended with 13,717
+violations (6,823 shorts, 4,404 end-of-line keep-outs, 943 spacing), the
+last two passes 24 apart; 10,800 of them lay in the east strip (x from 600
+to 646 um), between signal nets, where the egress unit takes the eight
+slices' streams and where the round put most of its cells. The new top
+touchup stage (``flow/top/touchup.tcl``) takes every signal net's wires off
+(52,610 nets), keeps the guides and routes the top again in eight passes
+(``make -o build/ses_top/eco.odb top-touchup``; 1,986 s):
+
+.. code-block:: text
+
+    34856 12257 10779 977 239 116 48 18 12      violations after each pass
+    12 markers: 10 metal spacing, 2 shorts
+
+Final 186 s, GDS with no error, on the slice's twelfth-run views and GDS.
+The worst functional paths after the round, in the flow's extraction at SS,
+are structural and are not repaired by sizing:
+
+- u_ahb_regs.u_enable_sync.stage2 (south strip) to u_ingest.ready_q (west
+  strip), -303.2 ps: 950 ps of wire buffers across the die, a hold cell of
+  141 ps and a BUFx2 driving 39.8 fF (299 ps);
+- u_egress.select_q[0][9] to u_egress.out_handle_q (-278 and -272 ps), the
+  egress read select fanning out over the east strip;
+- u_router.broadcast_key_q and broadcast_handle_q to the slices' inputs
+  (-276 and -268 ps), the broadcast crossing the die to every slice.
+
+Hold: -51.1 ps at slice (0,0)'s ingest inputs, against 320 hold cells
+inserted within the round's limit.
+
+Own checks on the final netlists (scan-shift-slice, scan-shift-top,
+mbist-gate, reset-x; CPUs 12 to 14): all pass. Slice chains 8 of 1,443 to
+1,444 flops, top chains 8 of 12,862 to 12,872 flops (26,384 shift cycles,
+512 pattern bits a chain, no bit error); MBIST of all 48 macros through the
+TAP on both levels' netlists 5,308 core cycles; reset: 25,591 samples of
+control outputs, none unknown.
+
+The whole ``signoff run`` of the top (``-j 12``, CPUs 0 to 11, about
+3,000 s, drc the last):
+
+.. code-block:: text
+
+    OPEN  lvs          6 of 7 items passed, 1111 s
+    OPEN  electrical   0 of 25 items passed, 1239 s
+    OPEN  slack        42 of 72 items passed, 1243 s
+    FAIL  macros       6 of 7 items passed, 1264 s
+    PASS  power        5 of 5 items passed, 1734 s
+    OPEN  clocks       27 of 38 items passed, 2068 s
+    OPEN  ir           0 of 2 items passed, 2182 s
+    OPEN  routing      4 of 8 items passed, 2850 s
+    FAIL  drc          3 of 4 items passed, 2915 s
+            fail pending/*: nothing fails under the pending row ses_top:drc: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row ses_top:levels: remove the row
+    figures: ... cell_area_um2=8187.6 wire_length_um=8.9238e+05 power_mw=475.56 period_ns=0.909 setup_slack_ns=-0.59223 hold_slack_ns=-0.15306 ... die_aspect=1.9947
+    SIGNOFF FAIL ses_top (not signed off): 20 passed; failed: macros, drc, levels; open: routing, ir, lvs, slack, clocks, electrical, record
+
+The drc and levels rows were taken out of ``signoff/pending``: the deck
+finds nothing on the top's GDS, and the slice now passes its own level.
+Macros fails: the top was placed and routed on the tenth run's slice LEF,
+whose occupied-layer obstructions begin at y = 0.085 um, and the twelfth
+run's begin at 0.091 um (pins the same). The other misses, with their
+figures, are the top rows of ``signoff/pending``: setup -592.1 ps (scan_in
+to a top scan flop's SI in func, and the structural paths above), output
+setup -526.4 ps at slice (0,3)'s scan_out[6], which drives its port across
+82.9 fF with no buffer; hold -153.1 ps in shift at rst_n; 134 slew misses,
+the worst at the round's hold cells; clock port skew 90.0 ps and clock pin
+slew 157.8 ps; drop 3.35% of VDD inside slice (1,1); 12 router markers and
+6 shorts in the east strip.
+
+Own physical checks on these netlists and the sign-off parasitics
+(``make flat-timing vt-mix utilization scan-wirelength``, CPUs 12 to 14):
+flat timing fails (setup -687.4 ps at func SS, hold -72.3 ps at shift SS
+and -40.8 ps at FF, 1,294 s); SLVT 0.00%; utilization 55.23% at 1.99:1 with
+channels of at most 12 um; stitching wire 3.87% of the slice's and 2.94% of
+the top's signal wire. Power compare (663 s) passes: BIST 395.9 mW below
+the workload's 513.6 mW (sign-off's workload figure 475.6 mW); drop basis
+642.0 mW (estimates on the SRAM's typical view).
+
+Open, and the next steps, each at its cause: rebuild the top from its
+floorplan on the final slice views (macros, and the clock tree balanced to
+the routed latency); register or relocate the three die-crossing paths
+(enable synchronizer, egress read select, router broadcast); buffer the
+scan_out and scan_in hops and take the scan ports' setup outside shift out
+by the chain generator's scan-only proof; hold repair in the top round
+without cells that drive long wires; the top grid over the slices.

@@ -19,13 +19,12 @@ and ingest green, seal monitor yellow, egress orange, banks dark grey).
 ## Status
 
 The design is not signed off. Every miss stands in `signoff/pending` with its
-figure. The slice figures of this section come from its eleventh run
-(`runs/closure_pass.rst`, section 4; flow of the commit that adds that
-record), whose whole `signoff run` passed 27 checks, clocks among them, and
-missed only hold by 1.25 ps at FF at one endpoint of the stream credit input.
-The top was routed in this pass but its repair round stopped (GRT-0703,
-section 5), so it has no final database or sign-off; its older rows name
-their commit.
+figure. The slice is signed off: its twelfth run (`runs/closure_pass.rst`,
+section 6; flow of 44f7f06) gave SIGNOFF PASS in a whole `signoff run
+--record`, and its figures are in `runs/signoff.csv`. The top figures come
+from its whole run on the top of 44f7f06 (section 7), which fails: 20 checks
+pass, macros fails, and slack, clocks, electrical, ir, lvs, routing and
+record are open.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -51,10 +50,13 @@ Closed:
   at the slice and 27 of 30 at the top (17 of 20 in control logic at both);
   throughput 3.268 tags per cycle, seal time 279 cycles, ordered keys 294
 - SDC of both levels in the modes func, shift, capture and mbist
-- slice, whole `signoff run` of the eighth run: SIGNOFF OPEN, 27 checks
-  pass, among them routing, drc, lvs, electrical, clocks (port skew 41.6 ps,
-  clock pin slew 53.6 ps), ir (0.31%, an estimate), power (55.2 mW), equiv,
-  gatesim and mutants; hold is met in every mode and corner
+- slice, whole `signoff run --record` of the twelfth run: SIGNOFF PASS in
+  func, shift, capture and mbist at SS, TT and FF; setup +0.18 ps, hold
+  +5.0 ps, clock port skew 28.6 ps, clock pin slew 38.8 ps, static drop
+  0.36% (an estimate), power 55.2 mW
+- top, own checks on the final netlists of 44f7f06: scan shift (slice and
+  top), netlist MBIST (5,308 cycles), four-state reset, SLVT share,
+  utilization (55.23% at 1.99:1), stitching wire and power compare pass
 - the slice's repair round on the routed database is the flow's stage ahead
   of the final one, and routes the whole slice again on its guides
 - scan: eight chains in each slice and eight top chains with lockup latches;
@@ -64,28 +66,19 @@ Closed:
 
 Open:
 
-- slice hold (eleventh run): -1.25 ps at FF at u_egress.credits[2] from
-  egress_credit_in[0], in every mode; setup, clocks, electrical, routing,
-  drc, lvs and ir pass; the record row follows once it passes
-- top repair round on the routed database: removing the buffers between
-  abutting slices inside the incremental global route stops with GRT-0703;
-  the routed top reads -3,338 ps through those buffers
-- top, rebuilt in this pass on the slice's fifth-run views (the slice's
-  stream credit pins have moved since, so it must be rebuilt on the final
-  views): placement WNS -39.4 ps (was -312.5), hold cells 1,174 after global
-  routing (was 4,526), but global routing overflows by 3,743 at the east
-  strip, where the egress fence packs 29,845 cells; its worst functional
-  paths at global route are the tag count snapshot (-158.8 ps), the egress
-  read multiplexer (-41.8 ps) and the link credit input (-30.5 ps); the
-  router ended with 656 violations (382 shorts, 329 on the outline pass); its
-  sign-off was not run in this pass, and the LVS short, drop (2.21% of VDD)
-  and drc rows of `signoff/pending` stand from the outline pass
-- the top has no repair round after routing yet
-- flat timing, power comparison, utilization and stitching wire on the new
-  routed netlists were not run in this pass
+- top, whole run of 44f7f06: setup -592.1 ps at SS (scan_in to a top SI in
+  func; functional paths across the die: enable synchronizer to the ingest
+  ready register, egress read select, router broadcast), output setup
+  -526.4 ps at an unbuffered scan_out, hold -153.1 ps (rst_n in shift);
+  134 slew misses; clock port skew 90.0 ps, clock pin slew 157.8 ps; drop
+  3.35% of VDD; 12 router markers and 6 shorts in the east strip; macros
+  fails, since the top was placed on the slice's tenth-run LEF (its
+  obstructions start 6 nm lower; pins the same)
+- flat timing fails on those netlists: setup -687.4 ps, hold -72.3 ps
+- the top must be rebuilt from its floorplan on the final slice views
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
-- CI took 1,338 s on the last run (88505da), against an aim of 20 minutes
+- CI took 1,335 s on the last landed run, against an aim of 20 minutes
 
 ## Targets and results
 
@@ -105,8 +98,8 @@ are estimates.
 | Top after the clock tree, setup / hold | met | -497.5 ps functional (egress FIFO write enables) / -126.2 ps | `runs/top_route.rst`, f279a6c, estimate |
 | Slice global route overflow | none | 0 | `runs/outline_pass.rst`, 5163087 |
 | Slice detailed route markers | none | 0 after six passes; routing, drc and lvs find nothing | `runs/outline_pass.rst`, 5163087 |
-| Top global route overflow | none | 3,743 (on the slice's fifth-run views, egress fenced east) | `runs/eco_pass.rst`, 21c9f72 |
-| Top detailed route violations | none | 656 after nine passes (382 shorts; 329 on the outline pass) | `runs/eco_pass.rst`, 21c9f72 |
+| Top global route overflow | none | 0 (fifty iterations, on the slice's tenth-run views) | `runs/closure_pass.rst`, section 5, b12b83e |
+| Top detailed route violations | none | 12 after the touchup stage's eight passes (10 spacing, 2 shorts; 13,717 after the repair round) | `runs/closure_pass.rst`, section 7, 44f7f06 |
 | Stitching wirelength | at most 5% | 2.85% slice, 3.61% top (routed wire) | `make scan-wirelength`, c981203 |
 | BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); not measured on the routed netlists of c981203 (tool error) | `doc/physical_checks.rst` |
 | Slice cells | planned 24,000, limit 48,000 | 42,218 after synthesis (37,830 logic cells); routed cell area 8,912.7 um2 | `runs/eco_pass.rst`, eighth run |
@@ -117,10 +110,10 @@ are estimates.
 | Outline | 2:1 (1.9 to 2.1), at most 212,000 um2, 54% | 646.272 x 324.0 um, 1.995:1, 209,392 um2; 54.1% of the core on the areas of c981203 | top floorplan stage, 5163087; specification, section 7.1 |
 | Channels between slices | at most 12 um | 4.32 um vertical, 11.88 um between rows | top floorplan stage, 5163087 |
 | Macro-free band in the slice | at least 30 um | 61.2 um | `make check-floorplan`, 5163087 |
-| Slice routed setup / hold | met | -17.8 ps at SS in func, capture and mbist (7 endpoints, stream credit counter) / met in every mode and corner | `runs/eco_pass.rst`, eighth run |
+| Slice routed setup / hold | met | +0.18 ps at SS / +5.0 ps at FF, every mode | `runs/closure_pass.rst`, twelfth run, 44f7f06 |
 | Slice slew | at most 320 ps | no pin over | `runs/eco_pass.rst`, seventh and eighth runs |
-| Static IR drop | 0.6% slice, 1.8% top | slice 0.31% (eighth run of `runs/eco_pass.rst`); top 2.21% (VDD) on the outline pass, see the top rows of `signoff/pending`; estimates | `runs/outline_pass.rst`, `runs/top_fourth_pass.rst` |
-| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 pass, open slack and record (eighth run); top: not run in this pass | `runs/eco_pass.rst` |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (twelfth run); top 3.35% of VDD (44f7f06); estimates | `runs/closure_pass.rst`, sections 6 and 7 |
+| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS (twelfth run); top: SIGNOFF FAIL, 20 pass | `runs/closure_pass.rst`, sections 6 and 7, 44f7f06 |
 
 ## Build and test
 
