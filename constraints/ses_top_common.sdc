@@ -128,6 +128,16 @@ set_output_delay {*}$clk_outside -min 0            [get_ports scan_out*]
 # lockup latch on the falling edge, would be held to half a 909 ps cycle.
 # Their setup is therefore timed in shift alone; hold stays timed everywhere.
 if {!$in_shift_mode} {
+  # The scan ports likewise: the chain file generator's scan-only check shows
+  # that each scan_in reaches only SI pins, lockup latch data pins and slice
+  # scan inputs, whose registers take them with scan_en high alone; each
+  # scan_out is driven by a slice's scan_out, which the slice gates with
+  # scan_en, through the port buffer. Timed against the functional budget, a
+  # chain's far end missed by 592.1 ps at scan_in[1] and 526.4 ps at
+  # scan_out[6] (runs/closure_pass.rst, section 7), on paths that carry no
+  # data outside shift. Their hold stays timed.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
   # Slice scan inputs: the next slice's first scan flop, or its lockup latch
   set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == ses_slice" *] \
                                        -filter "name =~ scan_in*"]
@@ -146,7 +156,11 @@ if {!$in_shift_mode} {
 # rst_n is asynchronous to clk and enters through the two-flop reset
 # synchronizer, so it gets a bound instead of a budget, and no hold check. In
 # the test modes the synchronizer is bypassed and the port is timed on clk.
-if {$in_test_mode} {
+# The flow times the port on clk as in the test modes, so that hold repair
+# reaches it: left to the functional bound, which cuts hold, the path into
+# the synchronizer's first stage missed hold by 153.1 ps in shift at sign-off
+# (runs/closure_pass.rst, section 7).
+if {$in_test_mode || ([info exists ::repair_all_modes] && $::repair_all_modes)} {
   set_input_delay {*}$clk_outside -max $scan_budget [get_ports rst_n]
   set_input_delay {*}$clk_outside -min 0            [get_ports rst_n]
 } else {

@@ -24,14 +24,9 @@ if {![info exists ::repair_all_modes] || !$::repair_all_modes} {
   # leaves its synchronizer
   set slice_select [get_pins -of_objects [get_cells -filter "ref_name == ses_slice" *] -filter "name == bist_select"]
   hold_at_register [lindex $slice_select 0] 0
-} else {
-  # The scan ports carry data only in shift, at a tenth of the functional
-  # clock rate, where sign-off times them. The flow keeps their hold timed and
-  # leaves their setup to that mode: a chain's far end against the
-  # functional budget drew repair away from real paths (-205.1 ps at
-  # scan_in[1] in placement).
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
 }
+# The scan ports' setup outside shift is cut in ses_top_common.sdc, for the
+# flow too: a chain's far end against the functional budget had drawn repair
+# away from real paths (-205.1 ps at scan_in[1] in placement).
 
 source [file join [file dirname [info script]] ses_top_common.sdc]

@@ -15,10 +15,10 @@
 #   eco_hold_setup_margin  setup slack that hold repair keeps, in ps (25)
 #   eco_mend_hold    {hold_margin cells}: one delay cell for each endpoint
 #                    below hold_margin, ahead of the repairs (none)
-# and may define two procedures: eco_edits_before_routing, which edits the
+# and may define three procedures: eco_edits_before_routing, which edits the
 # netlist after the wires' signatures are taken and before the incremental
-# global route starts, and eco_edits, which runs once it has started and
-# before repair.
+# global route starts, eco_edits, which runs once it has started and before
+# repair, and eco_after_hold, which runs after hold repair.
 #
 # One round of repair on extracted parasitics: slew and capacitance, setup
 # with scan_en and test_mode held low, a later clock for registers that still
@@ -279,6 +279,11 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
+}
+
+# A level may repair again after hold repair, in a procedure eco_after_hold
+if {[info procs eco_after_hold] ne ""} {
+  eco_after_hold
 }
 
 # Only new and resized cells move in legalisation, so that the wires of the

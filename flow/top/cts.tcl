@@ -132,6 +132,9 @@ foreach name {tap_tck ahb_clk} {
   lappend tree_nets $name
 }
 
+# Leaves of 24 sinks over 40 um left 230 clock pins over the 60 ps slew
+# limit at TT (157.8 ps at the AHB snapshot registers, runs/closure_pass.rst,
+# section 7); the slice met the limit with leaves of 16 sinks over 25 um
 clock_tree_synthesis \
   -clk_nets $tree_nets \
   -root_buf BUFx16f_ASAP7_75t_R \
@@ -140,8 +143,8 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 25
 
 # Repeaters every 60 um from the clock pin to each tap, along x and then y
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
@@ -477,6 +480,34 @@ while 1 {
 # Repair with the built trees
 # ----------------------------------------------------------------------------
 
+# A stream or credit passes from one slice's pin to the next one's across the
+# channel between them. Hold repair here and at global route put delay cells
+# on such nets, which legalising took out of the channel, and the repair
+# round on the routed top then had to take 339 of them off again and route
+# all 4,268 nets between slices anew (runs/closure_pass.rst, section 7): the
+# nets are kept from repair from here on, as that round keeps them; with
+# none of those cells left, sign-off found no hold miss between slices.
+set slice_nets 0
+foreach net [$block getNets] {
+  set driven_by_slice 0
+  set slice_loads 0
+  set other_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven_by_slice [[$iterm getInst] isBlock]
+    } elseif {[[$iterm getInst] isBlock]} {
+      incr slice_loads
+    } else {
+      incr other_loads
+    }
+  }
+  if {$driven_by_slice && $slice_loads > 0 && $other_loads == 0 && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 1
+    incr slice_nets
+  }
+}
+puts "nets between slices kept from repair: $slice_nets"
+
 set clock_tree_built 1
 read_sdc $top_sdc
 estimate_parasitics -placement
@@ -501,6 +532,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 puts "hold cells before repair: [hold_cell_count]"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 puts "hold cells after repair: [hold_cell_count]"
+
+# A delay cell goes in at the driver, ahead of every load that needs delay,
+# and can take a whole long net (hold9483 drove 62.7 fF at 1.5 ns of slew at
+# sign-off, runs/closure_pass.rst, section 7), so slew and capacitance are
+# repaired again behind it
+repair_design -slew_margin 20 -cap_margin 20
 
 # The tree builder can put a buffer over a slice, far from any free row
 # (DPL-0036 on clkbuf_2_1_1_clk with the default reach)

@@ -78,20 +78,26 @@ proc slice_to_slice_chains {} {
 }
 
 # The buffers come off before the incremental global route starts (see
-# flow/eco.tcl), and every net between slices then loses its wires: a net
-# that had buffers kept wires that ended at them. In this pass that was
-# 4,268 nets, with 339 buffers among them. Once the global route has
-# started, each of these nets has a load pin taken off and put back, so
-# that the router counts it as changed and gives it new guides.
+# flow/eco.tcl), and each net that had some then loses its wires, which
+# ended at them. In the pass of 44f7f06 that was 339 buffers, and every one
+# of the 4,268 nets between slices was routed again; the tree stage now keeps
+# these nets from repair, so only nets that still carry a buffer are routed
+# again. Once the global route has started, each of them has a load pin taken
+# off and put back, so that the router counts it as changed and gives it
+# new guides.
 set ::eco_merged_nets {}
 
 proc eco_edits_before_routing {} {
   set block [ord::get_db_block]
   set removed {}
+  set drivers {}
   foreach chain [slice_to_slice_chains] {
-    lappend removed {*}[lindex $chain 1]
+    if {[llength [lindex $chain 1]] > 0} {
+      lappend removed {*}[lindex $chain 1]
+      lappend drivers [[$block findNet [lindex $chain 0]] getFirstOutput]
+    }
   }
-  puts "eco: [llength $removed] buffers on nets between slices"
+  puts "eco: [llength $removed] buffers on [llength $drivers] nets between slices"
   # remove_buffers with a name that matches nothing strips every buffer, the
   # clock tree's too, so each name must find its one cell first
   foreach name $removed {
@@ -102,13 +108,15 @@ proc eco_edits_before_routing {} {
   if {[llength $removed] > 0} {
     remove_buffers {*}$removed
   }
-  set ::eco_merged_nets {}
-  set unwired 0
   foreach chain [slice_to_slice_chains] {
     if {[llength [lindex $chain 1]] > 0} {
       error "nets between slices still have buffers after their removal"
     }
-    set net [$block findNet [lindex $chain 0]]
+  }
+  set ::eco_merged_nets {}
+  set unwired 0
+  foreach driver $drivers {
+    set net [$driver getNet]
     lappend ::eco_merged_nets [$net getName]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -116,7 +124,7 @@ proc eco_edits_before_routing {} {
       incr unwired
     }
   }
-  puts "eco: [llength $::eco_merged_nets] nets between slices, $unwired of them lost their wires"
+  puts "eco: [llength $::eco_merged_nets] nets between slices lost their buffers, $unwired of them their wires"
 }
 
 proc eco_edits {} {
@@ -142,7 +150,16 @@ proc eco_edits {} {
     $net setDoNotTouch 1
     incr held
   }
-  puts "eco: $held nets between slices held as they are"
+  puts "eco: $held nets between slices routed again and held as they are"
+}
+
+# Hold repair puts its delay cell at the driver, ahead of every load that
+# needs delay, so a cell can take a whole long net: hold9483, on the router's
+# broadcast to slice (1,0), drove 62.7 fF with a 1.5 ns slew at sign-off
+# (runs/closure_pass.rst, section 7). Slew and capacitance are repaired
+# again after it, which buffers such a net behind the cell.
+proc eco_after_hold {} {
+  repair_design -slew_margin 20 -cap_margin 20
 }
 
 set eco_reroute changed

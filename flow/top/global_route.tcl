@@ -64,6 +64,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 puts "hold cells before repair: [hold_cell_count]"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 puts "hold cells after repair: [hold_cell_count]"
+
+# A delay cell goes in at the driver, ahead of every load that needs delay,
+# and can take a whole long net (hold9483 drove 62.7 fF at 1.5 ns of slew at
+# sign-off, runs/closure_pass.rst, section 7), so slew and capacitance are
+# repaired again behind it
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {3000 600}
 global_route -end_incremental \

@@ -403,6 +403,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set lockup_master   [$db findMaster $lockup_cell]
 set inverter_master [$db findMaster $inverter_cell]
 set gate_master     [$db findMaster $scan_gate_cell]
+set buffer_master   [$db findMaster BUFx4f_ASAP7_75t_R]
 
 # Each lockup latch is clocked by the tree that launches into it. It stands
 # next to the input it feeds, so that a long link has the whole cycle up to
@@ -484,10 +485,22 @@ foreach ordered $segments {
     if {$position < [llength $slice_order]} {
       set source_net [odb::dbNet_create $block "scan_link_${chain}_$position"]
     } else {
-      set source_net [port_net "scan_out\[$chain\]"]
+      set source_net [odb::dbNet_create $block "scan_out_link_$chain"]
     }
     set output [$slice findITerm "scan_out\[$chain\]"]
     $output connect $source_net
+    if {$position == [llength $slice_order]} {
+      # The port gets a buffer of its own at its pin, as every other port
+      # has from buffer_ports: the last slice's pin drove the port's wire
+      # and the outside load (82.9 fF, 526 ps over the output budget)
+      set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+      [$port_buffer findITerm A] connect $source_net
+      [$port_buffer findITerm Y] connect [port_net "scan_out\[$chain\]"]
+      lassign [center [$block findBTerm "scan_out\[$chain\]"]] x y
+      $port_buffer setLocation $x [expr {max($y, [[$block getCoreArea] yMin])}]
+      $port_buffer setPlacementStatus PLACED
+      lappend lines "  scan_out_buffer_$chain"
+    }
     set previous_point [center $output]
     lappend lines "  [$slice getName] scan_in\[$chain\] to scan_out\[$chain\]"
   }

@@ -12,7 +12,7 @@
 # with 9. This stage therefore takes every signal net's wires off the
 # round's database, keeps the guides (the routing stage's, and the round's
 # new ones for the nets it changed), routes the whole top again and fills
-# the rows.
+# the rows. A round that ends with no violation is kept as it is.
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -22,6 +22,26 @@ set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
 
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+
+# A round that routed clean leaves nothing to do: its database is kept
+set eco_markers 0
+set report [open $build_dir/eco_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr eco_markers
+  }
+}
+close $report
+if {$eco_markers == 0} {
+  puts "touchup: the repair round left no violation, its wires are kept"
+  file copy -force $build_dir/eco_unfilled.odb $build_dir/touchup_unfilled.odb
+  file copy -force $build_dir/eco_drc.rpt $build_dir/touchup_drc.rpt
+  file copy -force $build_dir/eco.odb $build_dir/touchup.odb.tmp
+  file rename -force $build_dir/touchup.odb.tmp $build_dir/touchup.odb
+  exit
+}
+puts "touchup: the repair round left $eco_markers violations"
+
 read_kit_liberty SS
 read_liberty $::env(SLICE_LIB_SS)
 read_db $build_dir/eco_unfilled.odb
