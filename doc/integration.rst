@@ -170,8 +170,10 @@ top's supply pins are on M9.
 
 The mesh is fed from VDD and VSS bumps. Each rail has a bump every 50 um in x
 and y, and the VSS array is offset from the VDD array by 25 um in both. A bump
-is a 16 um pad that lands on the nearest M9 strap of its net. On the
-646.272 x 324.0 um die that gives 91 VDD and 78 VSS bumps, 169 in all.
+is a 16 um pad that lands on every M9 strap of its net that it covers, one
+strap for a VDD bump and two for a VSS bump, and the analysis feeds each
+covered strap at five points 4 um apart under the pad. On the 646.272 x
+324.0 um die that gives 91 VDD and 78 VSS bumps, 169 in all.
 ``make top-bumps`` writes their feed points from the grid into
 ``signoff/ses_top_power.toml``, which the sign-off IR check reads as ideal
 sources. The block's budget therefore covers the drop from the bumps inward,

@@ -840,7 +840,10 @@ top adds M7 straps over the slices and a mesh of M8 and M9 fed from VDD and VSS
 bumps on a 50 um pitch, which are the sources of the IR check. M9 reads 0.4 ohm
 a square, so the mesh holds most of the top's drop: with 1.6 um straps every
 25 um the east strip dropped 2.21% against the top's 1.8%, and the mesh now has
-2.0 um straps (the widest the kit allows) every 12.5 um, 2.5 times the metal. Every macro is
+2.0 um straps (the widest the kit allows) every 12.5 um, 2.5 times the metal.
+A bump is a 16 um pad, one conductor over its square, so it feeds every M9
+strap of its net that it covers, at points 4 um apart along each strap under
+it (``scripts/bump_sources.tcl``, ``make top-bumps``). Every macro is
 counted at 3 mW (144 mW for the 48) while the logic runs the throughput
 workload. The project's own script computes the BIST run's power as well and
 shows which of the two is greater. The power figures and IR drop of the first

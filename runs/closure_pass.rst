@@ -359,3 +359,59 @@ the routed latency); register or relocate the three die-crossing paths
 scan_out and scan_in hops and take the scan ports' setup outside shift out
 by the chain generator's scan-only proof; hold repair in the top round
 without cells that drive long wires; the top grid over the slices.
+
+8. Top drop: where it lies, and a grid study (f9a62ea)
+===============================================
+
+The top's sign-off IR check (OpenROAD's solver) feeds the current of each
+slice into the slice's supply pins, one node at the middle of each pin
+shape. A slice's VDD pins are 27 M6 straps, 139 um long at a 5.4 um pitch,
+so the 55.2 mW of a slice enter at 27 nodes on one vertical line through its
+centre, 2.4 to 3.5 mA each (``ir/VDD.current.csv`` of the run below, the M6
+segments at x = 233.304 um in slice (1,1)). The worst drop, 23.4 mV inside
+slice (1,1), is at that line; the top's own cells drop at most 8.1 mV. The
+drop is therefore the path from the bumps to those nodes: 3.1 um of a
+0.288 um M6 strap (0.38 ohm a square), a six-cut V6 array (8.2 ohm a cut),
+the M7 strap that collects the whole line, and the M8 and M9 mesh above it.
+
+The bump model first. A bump was fed at three points of the one M9 strap of
+its net nearest its centre; ``scripts/bump_sources.tcl`` now treats the
+16 um pad as one conductor over its square, feeding every strap of its net
+under it at five points 4 um apart (one strap for each VDD bump, two for
+each VSS bump). ``signoff run signoff/ses_top.toml --only ir`` on the top of
+44f7f06 (``--out build/signoff/ir_try``):
+
+.. code-block:: text
+
+    fail drop/VDD: 3.3376 % (at most 1.8), 23.4 mV at g_row[1].g_column[1].u_slice (233.304, 250.743)
+    fail drop/VSS: 2.5724 % (at most 1.8), 18 mV at g_row[1].g_column[3].u_slice (524.472, 251.127)
+    note: static, with ideal supplies: VDD at the 455 points of power.sources; VSS at the 780 points of power.sources
+
+against 3.35% and 2.79% with the old feed points: the bumps are not where
+the drop lies.
+
+The grid, then. ``scripts/grid_study.sh`` builds variants of
+``flow/top/pdn.tcl`` on the top's floorplan database, writes their bumps and
+runs ``scripts/grid_whatif.tcl``: the same solver and the same layer and via
+resistances as sign-off's check, with each slice at its sign-off power
+(55.2 mW) and no other current. On the present grid it gives sign-off's
+figure (3.34% of VDD). Drop of each variant, in % of the 0.7 V supply:
+
+=====================================================  =======  =======
+Variant (pitch of each VDD and VSS pair)                 VDD      VSS
+=====================================================  =======  =======
+present: M7 10.8 um, M8 and M9 12.5 um                  3.34     2.57
+M7 at 5.4 um                                           2.82     1.87
+M8 at 6.25 um                                          2.49     2.19
+M8 and M9 at 6.25 um                                   2.14     2.27
+M7 at 5.4 um, M8 and M9 at 6.25 um                     1.64     1.52
+=====================================================  =======  =======
+
+Only the last is within the top's 1.8%, with 0.16 points of VDD left for the
+top's own cells (8.1 mV, 1.2%, at their worst, in the strips and channels
+and not at the same place). M8 and M9 carry only the supply, so their
+pitch costs no routing; M7 is the top's only signal layer over the slices,
+and its straps at 5.4 um take about twice the tracks they take now. The grid
+is not changed in the build of this pass, which was under way; the next top
+build takes the last variant and is judged at global route for M7
+congestion over the slices.
