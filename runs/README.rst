@@ -530,3 +530,13 @@ each run that decided something is in the file named in the last column.
      - none
      - 8,958
      - closure_pass.rst
+   * - top rebuilt on the final slice views (f9a62ea): partial sign-off
+     - ses_top
+     - sign-off (partial)
+     - -2,152.7
+     - --
+     - -11.1
+     - 0
+     - 7 router violations
+     - 8,249
+     - closure_pass.rst

@@ -415,3 +415,131 @@ and its straps at 5.4 um take about twice the tracks they take now. The grid
 is not changed in the build of this pass, which was under way; the next top
 build takes the last variant and is judged at global route for M7
 congestion over the slices.
+
+9. Top rebuilt from its floorplan on the final slice views (f9a62ea)
+===============================================
+
+``make top-gds`` from the floorplan on, on the slice's twelfth-run views
+(LEF, Liberty, latency 253.2 ps at SS) and GDS, 8 threads on CPUs 0 to 7.
+The slice's stages were not run again: the hook ``eco_after_hold`` that
+f9a62ea adds to ``flow/eco.tcl`` is defined by the top alone, so the
+slice's stamps were brought to the new content by hand and its databases
+kept. Changes for this build, each at a cause found in section 7:
+
+- each ``scan_out`` port has a BUFx4f at its pin, placed by the stitch (the
+  last slice drove the port and its 82.9 fF directly);
+- outside shift, the scan ports' setup is cut in every mode, for the flow
+  too: each ``scan_in`` reaches only SI pins, lockup latch data pins and
+  slice scan inputs (the chain file generator's scan-only check), and each
+  ``scan_out`` is gated by ``scan_en`` in its slice; hold stays timed;
+- ``rst_n`` is timed on clk in the flow, as in the test modes, so that hold
+  repair reaches the synchronizer's first stage;
+- the 4,268 nets between slices are kept from repair from the tree stage on
+  (``setDoNotTouch``), and the repair round routes again only nets that
+  still carry a buffer;
+- slew and capacitance are repaired again after each hold repair (tree,
+  global route and the round, through the round's new ``eco_after_hold``);
+- clock leaves of 16 sinks over 25 um, as in the slice;
+- the touchup stage keeps a round that routed clean.
+
+Stages (log excerpts; slack at SS in the flow's estimate):
+
+.. code-block:: text
+
+    global_place  68 s     scan segments: 8, top flops 1320 1318 ... 1318, lockups 10
+    place      1,350 s     worst slack max -59.92
+    cts        1,706 s     nets between slices kept from repair: 4268
+                           slice registers at 780.1 ps, top registers at 799.3 ps, 5 delay buffers
+                           hold cells after repair: 965
+                           worst slack max -62.70   worst slack min -8.38
+    global_route 4,201 s   overflow 0 / 0 / 0 (24.15% usage)
+                           worst slack max -142.14  worst slack min -101.46  (before repair)
+                           hold cells after repair: 1453
+                           [WARNING GRT-0115] Global routing finished with congestion.
+                           worst slack max -3763.48 worst slack min -64.28
+    route      2,148 s     Number of violations = 0
+
+The tree stage needed 965 delay cells (7,739 in the fourth top pass). At
+global route, the 551 further cells that hold repair put in (902 to 1,453),
+most in front of the
+egress input registers stood at the east edge of the column-3 slices,
+beside those slices' 512 egress output pins each, and the incremental
+global route after the repair overflowed 17 cells there by one or two
+tracks. It sent 324 nets round them: 64.5 mm of wire over twice their pins'
+half perimeter plus 50 um. ``g_row[0].g_column[3].egress_out_handle[28]``
+took 860 um to a delay cell 48.8 um away, whose output took another 765 um
+to ``u_egress.in_handle_q[220]``, and the path missed setup by 3,763.5 ps.
+Detailed routing followed those guides.
+
+Why the egress inputs need so much delay: the tree is balanced at SS, and
+the two sides do not scale alike. At the global route's FF corner the slice
+(1,3)'s clock pin sees the clock at 285.9 ps and its output
+``egress_out_key[27]`` switches at 471.3 ps, while the egress input
+register is clocked at 538.3 ps, behind the east region's seven 60 um
+repeater hops; at SS the same register is clocked 47 ps before the slice's
+internal registers (750.8 against 544.7 + 253.2 ps). The trunk's balance is
+made of BUFx4 delay cells, whose delay scales with the corner (1.9 times
+from FF to SS), and the region's branch of long repeated wires, which
+scales 1.4 times. Hold at FF then costs delay cells on every egress input.
+
+The repair round (4,417 s) took the 324 detoured nets' wires off, with the
+nets between slices that still carried a buffer (none did), and marked them
+for the incremental global route:
+
+.. code-block:: text
+
+    worst slack max -4048.45
+    worst slack min -28.34
+    before repair: 234 electrical violations
+    eco: 324 detoured nets lost their wires
+    final |  0 | 1471 |  0 | 23 | 391 | +0.0% | -1439.320 | ... | 345 | u_egress.out_handle_q\[8\]_reg/D
+    [INFO RSZ-0032] Inserted 140 hold buffers.
+    eco: 3535 nets changed their pins, 362 nets are new
+    [INFO DRT-0199]   Number of violations = 4045.
+    worst slack max -2152.71
+    worst slack min -5.15
+    after repair: 84 electrical violations
+
+The round's global route sent the same nets round the same cells again:
+``g_row[1].g_column[3].egress_out_handle[28]`` still carries 153.6 fF to its
+delay cell (hold7396), and the path to ``u_egress.in_handle_q[476]`` misses
+by 2,152.7 ps. Routing the nets again does not cure a crowding that the
+delay cells cause; the cause is the clock balance above. The touchup stage
+then routed the whole top again on the round's guides (2,219 s; 41,880,
+12,762, 10,740, ... 18, 7, 7 violations after its passes), final 207 s,
+GDS with no error.
+
+Partial sign-off of this build (``signoff run signoff/ses_top.toml --only
+placement,macros,grid,parasitics,corners,slack,clocks,electrical -j 12
+--out build/signoff/top_rebuild``); the other checks were not run on it:
+
+.. code-block:: text
+
+    macros      7 of 8 (the only miss: nothing fails under the pending row ses_top:macros)
+    slack       52 of 72: setup -2.1527 ns func SS (slice (1,3) egress_out_handle[28] to
+                u_egress.in_handle_q[476]), output setup -23.0 ps (egress_handle[18]),
+                hold -11.1 ps (egress_credit); the scan ports no longer miss
+    clocks      25 of 38: port skew 70.6 ps at SS (was 90.0), clock pin slew 103.1 ps at TT,
+                45 pins over (was 157.8 ps, 230 pins)
+    electrical  13 of 25: 84 slew misses at SS, worst hold7396/A 3.948 ns (the detoured nets);
+                port_buffers passes (scan_out buffered)
+    figures: cell_area_um2=8249.4 setup_slack_ns=-2.1527 hold_slack_ns=-0.011251
+
+Own check: ``make scan-shift-top`` passes on this netlist (8 chains of
+12,862 flops, 26,384 shift cycles, no bit error, 191 s).
+
+What this build settled: macros passes on the final slice views; the
+scan-port misses, the unbuffered scan_out and rst_n's shift hold are gone;
+hold is -11.1 ps against -153.1; the tree stage needs 965 delay cells; clock
+pin slew and port skew fell but still miss. What it broke: the egress
+inputs from column 3, as above. The whole-run figures of the pending rows
+stay those of the top of 44f7f06, except where this build is better and
+named.
+
+Next, each at its cause: balance the slice trunk against the regions at FF
+as well as SS, with a trunk of the same repeated-wire kind as the region
+branches instead of BUFx4 delay cells, so that the egress inputs need no
+delay cells at the slice edge (or mend their hold ahead of the register
+pins, as ``flow/mend_hold.tcl`` does); the grid of section 8; registers on
+the three die-crossing paths of section 7; one routing pass in the top's
+repair round, since the touchup stage routes the whole top again.

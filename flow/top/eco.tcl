@@ -86,6 +86,7 @@ proc slice_to_slice_chains {} {
 # off and put back, so that the router counts it as changed and gives it
 # new guides.
 set ::eco_merged_nets {}
+set ::eco_detoured_nets {}
 
 proc eco_edits_before_routing {} {
   set block [ord::get_db_block]
@@ -125,6 +126,52 @@ proc eco_edits_before_routing {} {
     }
   }
   puts "eco: [llength $::eco_merged_nets] nets between slices lost their buffers, $unwired of them their wires"
+
+  # Nets that the global route of the routing stage sent round congestion
+  # lose their wires too and are routed again. The tree stage's delay cells
+  # at the egress inputs from column 3 crowd the east edge of those slices:
+  # in the build of f9a62ea, global route after hold repair overflowed 17
+  # cells there by one or two tracks, and 324 nets came out longer than
+  # twice their pins' half perimeter plus 50 um, 64.5 mm of wire in excess;
+  # g_row[0].g_column[3].egress_out_handle[28] took 860 um between pins
+  # 48.8 um apart, and the round began at -4,048.5 ps.
+  set ::eco_detoured_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length > 2 * $span + 50 * [$block getDbUnitsPerMicron]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend ::eco_detoured_nets [$net getName]
+    }
+  }
+  puts "eco: [llength $::eco_detoured_nets] detoured nets lost their wires"
 }
 
 proc eco_edits {} {
@@ -151,6 +198,22 @@ proc eco_edits {} {
     incr held
   }
   puts "eco: $held nets between slices routed again and held as they are"
+
+  # The detoured nets are marked the same way, and left free for repair
+  foreach name $::eco_detoured_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+  }
+  puts "eco: [llength $::eco_detoured_nets] detoured nets routed again"
 }
 
 # Hold repair puts its delay cell at the driver, ahead of every load that

@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed top](runs/ses_top_route.png)
 
-The routed top, coloured by unit: ingest and router green, egress orange, the
+The routed top of the rebuild of section 9 of `runs/closure_pass.rst`, coloured by unit: ingest and router green, egress orange, the
 eight slices dark grey, fill light grey. The routed slice is in
 `runs/ses_slice_route.png` (presorter blue, merger red, run table purple, queue
 and ingest green, seal monitor yellow, egress orange, banks dark grey).
@@ -19,12 +19,16 @@ and ingest green, seal monitor yellow, egress orange, banks dark grey).
 ## Status
 
 The design is not signed off. Every miss stands in `signoff/pending` with its
-figure. The slice is signed off: its twelfth run (`runs/closure_pass.rst`,
+best figure. The slice is signed off: its twelfth run (`runs/closure_pass.rst`,
 section 6; flow of 44f7f06) gave SIGNOFF PASS in a whole `signoff run
---record`, and its figures are in `runs/signoff.csv`. The top figures come
-from its whole run on the top of 44f7f06 (section 7), which fails: 20 checks
+--record`, and its figures are in `runs/signoff.csv`. The top's whole-run
+figures come from the top of 44f7f06 (section 7), which fails: 20 checks
 pass, macros fails, and slack, clocks, electrical, ir, lvs, routing and
-record are open.
+record are open. The top was rebuilt from its floorplan on the final slice
+views with the flow of f9a62ea to 53369af (section 9); that build is judged
+by a partial sign-off run only, since global route after hold repair sent
+324 nets round the east edge of the column-3 slices and setup came out at
+-2.15 ns in the flow (section 9 gives the cause and the next build's fix).
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -75,7 +79,14 @@ Open:
   fails, since the top was placed on the slice's tenth-run LEF (its
   obstructions start 6 nm lower; pins the same)
 - flat timing fails on those netlists: setup -687.4 ps, hold -72.3 ps
-- the top must be rebuilt from its floorplan on the final slice views
+- top rebuilt on the final slice views (flow of f9a62ea, partial run,
+  `runs/closure_pass.rst`, section 9): macros and the scan ports pass, hold
+  -11.1 ps, but setup -2.15 ns at the egress inputs from column 3 (delay
+  cells for FF hold, from a tree balanced at SS, crowd global route into
+  detours); port skew 70.6 ps, clock pin slew 103.1 ps
+- top drop: the check feeds each slice's current at the middle of its pin
+  straps; a grid with M7 at 5.4 um and M8 and M9 at 6.25 um gives 1.64% and
+  1.52% in the grid study (section 8), not yet built
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
 - CI took 1,335 s on the last landed run, against an aim of 20 minutes
