@@ -163,15 +163,15 @@ counts scan data as beats.
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top repeats that grid in the strips and channels, adds M7 straps
-over every slice (0.544 um wide, a VDD and VSS pair every 10.8 um), and above
+over every slice (0.544 um wide, a VDD and VSS pair every 5.4 um), and above
 them a mesh of M8 (horizontal) and M9 (vertical) straps, 2.0 um wide (the
-kit's widest wire on those layers), with a VDD and VSS pair every 12.5 um. The
+kit's widest wire on those layers), with a VDD and VSS pair every 6.25 um. The
 top's supply pins are on M9.
 
 The mesh is fed from VDD and VSS bumps. Each rail has a bump every 50 um in x
 and y, and the VSS array is offset from the VDD array by 25 um in both. A bump
-is a 16 um pad that lands on every M9 strap of its net that it covers, one
-strap for a VDD bump and two for a VSS bump, and the analysis feeds each
+is a 16 um pad that lands on every M9 strap of its net that it covers, three
+straps for a VDD bump and two for a VSS bump, and the analysis feeds each
 covered strap at five points 4 um apart under the pad. On the 646.272 x
 324.0 um die that gives 91 VDD and 78 VSS bumps, 169 in all.
 ``make top-bumps`` writes their feed points from the grid into

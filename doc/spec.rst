@@ -839,8 +839,16 @@ The slice grid has M1 rails and M5 and M6 straps, with its supply pins on M6. Th
 top adds M7 straps over the slices and a mesh of M8 and M9 fed from VDD and VSS
 bumps on a 50 um pitch, which are the sources of the IR check. M9 reads 0.4 ohm
 a square, so the mesh holds most of the top's drop: with 1.6 um straps every
-25 um the east strip dropped 2.21% against the top's 1.8%, and the mesh now has
-2.0 um straps (the widest the kit allows) every 12.5 um, 2.5 times the metal.
+25 um the east strip dropped 2.21% against the top's 1.8%. The sign-off drop
+check feeds each slice's current at the middle of the slice's M6 pin straps, so
+the drop lies on the path from there through V6 to the M7 straps and the mesh:
+with M7 every 10.8 um and 2.0 um M8 and M9 straps (the widest the kit allows)
+every 12.5 um it read 3.34% of VDD and 2.57% of VSS. A study of grid variants
+on the slices' current alone (``scripts/grid_study.sh``) gave 1.64% and
+1.52% with M7 every 5.4 um, which doubles the V6 crossings with the slices'
+straps, and M8 and M9 every 6.25 um, and that is the grid. M7 is the top's
+only signal layer over the slices, and its straps take about a third of its
+tracks there.
 A bump is a 16 um pad, one conductor over its square, so it feeds every M9
 strap of its net that it covers, at points 4 um apart along each strap under
 it (``scripts/bump_sources.tcl``, ``make top-bumps``). Every macro is

@@ -18,13 +18,15 @@ STAMP           := scripts/hash_inputs.sh
 TOP_RTL     := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/ses_top.json'))['files']))")
 TOP_SDCS    := $(TOP_SDC) $(filter-out $(TOP_SDC),$(wildcard constraints/ses_top_*.sdc constraints/*.tcl))
 TOP_VIEWS   := $(TOP_SLICE_VIEWS)/ses_slice.lef $(TOP_SLICE_VIEWS)/ses_slice_SS.lib \
-               $(TOP_SLICE_VIEWS)/ses_slice_FF.lib $(TOP_SLICE_VIEWS)/ses_slice_latency_SS.txt
+               $(TOP_SLICE_VIEWS)/ses_slice_FF.lib $(TOP_SLICE_VIEWS)/ses_slice_latency_SS.txt \
+               $(TOP_SLICE_VIEWS)/ses_slice_latency_FF.txt
 FLOW_COMMON := flow/common.tcl
 
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
            SLICE_LEF=$(TOP_SLICE_VIEWS)/ses_slice.lef SLICE_LIB_SS=$(TOP_SLICE_VIEWS)/ses_slice_SS.lib \
            SLICE_LIB_FF=$(TOP_SLICE_VIEWS)/ses_slice_FF.lib \
-           SLICE_LATENCY_SS=$(TOP_SLICE_VIEWS)/ses_slice_latency_SS.txt
+           SLICE_LATENCY_SS=$(TOP_SLICE_VIEWS)/ses_slice_latency_SS.txt \
+           SLICE_LATENCY_FF=$(TOP_SLICE_VIEWS)/ses_slice_latency_FF.txt
 TOP_RUN  = cd . && $(TOP_ENV) /usr/bin/time -f "top $(1) wall %e s" \
            taskset -c $(TOP_CPUS) $(OPENROAD) -no_init -no_splash -exit flow/top/$(1).tcl \
            > $(TOP_BUILD)/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/$(1).log; exit 1; }; \
@@ -98,13 +100,13 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/place.stamp flow/top/cts.tcl flow/corners.tcl flow/clock_leaves.tcl $(TOP_SDCS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOP_BUILD)/place.stamp flow/top/cts.tcl flow/top/hold_loads.tcl flow/corners.tcl flow/clock_leaves.tcl $(TOP_SDCS) $(FLOW_COMMON)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	@$(call TOP_RUN,cts)
 
 $(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/cts.stamp flow/top/global_route.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOP_BUILD)/cts.stamp flow/top/global_route.tcl flow/top/hold_loads.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.stamp
 	@$(call TOP_RUN,global_route)

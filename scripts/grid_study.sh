@@ -4,7 +4,9 @@
 # ============================================================================
 #
 # Usage: scripts/grid_study.sh OUT_DIR
-# Builds each variant below from flow/top/pdn.tcl on build/ses_top/floorplan.odb,
+# Builds each variant below from flow/top/pdn.tcl (base: as it stands;
+# wide: the grid before the study; m7, m8, m8m9: the wide grid with only
+# those layers at the narrow pitch) on build/ses_top/floorplan.odb,
 # writes its bumps with scripts/bump_sources.tcl and reports its drop on VDD
 # and VSS with scripts/grid_whatif.tcl. A variant is a list of sed edits of
 # the strap commands. Needs the top's floorplan stage and the slice's views.
@@ -17,22 +19,24 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 cpus=${GRID_STUDY_CPUS:-8-11}
 slice_mw=${GRID_STUDY_SLICE_MW:-55.2}
 
-m7='-layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 1.0'
-m8='-layer M8 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 6.0'
-m9='-layer M9 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 6.0'
-m7_half='-layer M7 -width 0.544 -spacing 0.768 -pitch 5.4 -offset 1.0'
-m8_half='-layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0'
-m9_half='-layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.0'
+# The strap lines of flow/top/pdn.tcl as they stand (M7 every 5.4 um, M8 and
+# M9 every 6.25 um) and as they stood before the study (10.8 and 12.5 um)
+m7='-layer M7 -width 0.544 -spacing 0.768 -pitch 5.4  -offset 1.0'
+m8='-layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 3.0'
+m9='-layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 3.0'
+m7_wide='-layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 1.0'
+m8_wide='-layer M8 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 6.0'
+m9_wide='-layer M9 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 6.0'
 
 declare -A variants=(
   [base]=""
-  [m7]="s/$m7/$m7_half/"
-  [m8]="s/$m8/$m8_half/"
-  [m8m9]="s/$m8/$m8_half/;s/$m9/$m9_half/"
-  [m7m8m9]="s/$m7/$m7_half/;s/$m8/$m8_half/;s/$m9/$m9_half/"
+  [wide]="s/$m7/$m7_wide/;s/$m8/$m8_wide/;s/$m9/$m9_wide/"
+  [m7]="s/$m8/$m8_wide/;s/$m9/$m9_wide/"
+  [m8]="s/$m7/$m7_wide/;s/$m9/$m9_wide/"
+  [m8m9]="s/$m7/$m7_wide/"
 )
 
-for name in base m7 m8 m8m9 m7m8m9; do
+for name in wide m7 m8 m8m9 base; do
   script="$out/pdn_$name.tcl"
   sed -e "${variants[$name]}" \
       -e "s|\[file join \[file dirname \[info script\]\] .. common.tcl\]|$repo/flow/common.tcl|" \

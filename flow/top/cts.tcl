@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
 source [file join [file dirname [info script]] .. clock_leaves.tcl]
+source [file join [file dirname [info script]] hold_loads.tcl]
 
 set build_dir $::env(TOP_BUILD)
 set top_sdc   $::env(TOP_SDC)
@@ -376,8 +377,40 @@ foreach iterm [$clock_net getITerms] {
 }
 set clock_net $entry_net
 
-set root_net [add_trunk_buffer slice_trunk_root \
-  [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}] $channel_y $clock_net]
+set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0}]
+set root_net [add_trunk_buffer slice_trunk_root $root_x $channel_y $clock_net]
+
+# The root is fed like the regions' taps, by repeaters every 60 um from the
+# clock entry. A BUFx4 delay cell drove the 170 um from the entry to the
+# root in the last build (42 fF, 171 ps of slew), and the trunk's delay then
+# scaled 1.9 times from FF to SS, against 1.4 times for the regions' repeated
+# wires, so a tree balanced at SS clocked the east strip's egress input
+# registers 117 ps after the column-3 slices at FF, and hold repair put
+# 1,516 delay cells in front of them (runs/closure_pass.rst, section 9).
+set root_input [[$block findInst slice_trunk_root] findITerm A]
+set feed_net $clock_net
+set feed_count 0
+set x $port_x
+set y $port_y
+set feed_x [expr {round($root_x)}]
+set feed_y [expr {round($channel_y)}]
+while {abs($feed_x - $x) + abs($feed_y - $y) > $repeater_step} {
+  set step $repeater_step
+  if {$y != $feed_y} {
+    set move [expr {min($step, abs($feed_y - $y))}]
+    set y [expr {$y + ($feed_y > $y ? $move : -$move)}]
+    set step [expr {$step - $move}]
+  }
+  if {$step > 0 && $x != $feed_x} {
+    set move [expr {min($step, abs($feed_x - $x))}]
+    set x [expr {$x + ($feed_x > $x ? $move : -$move)}]
+  }
+  set feed_net [add_trunk_buffer slice_trunk_feed_$feed_count $x $y $feed_net]
+  incr feed_count
+}
+$root_input disconnect
+$root_input connect $feed_net
+puts "slice trunk: $feed_count repeaters from the clock entry to its root"
 foreach half {0 1} {
   set half_x [expr {([lindex $column_x [expr {2 * $half}]] + [lindex $column_x [expr {2 * $half + 1}]]) / 2.0}]
   set half_net [add_trunk_buffer slice_trunk_half_$half $half_x $channel_y $root_net]
@@ -405,12 +438,14 @@ foreach half {0 1} {
 # the slow corner. A buffer adds about 33 ps, so a tighter bound lets the two
 # sides overtake each other in turn.
 set slice_latency [string trim [read [open $::env(SLICE_LATENCY_SS)]]]
+set slice_latency_ff [string trim [read [open $::env(SLICE_LATENCY_FF)]]]
 set_propagated_clock [all_clocks]
 
-proc mean_arrival {pins} {
+# Mean arrival of the late (SS) or early (FF) clock edge
+proc mean_arrival {pins {kind max}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [get_property $pin arrival_${kind}_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -435,7 +470,7 @@ proc delay_loads {net loads name} {
 set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == ses_slice" *] -filter "name == clk"]
 # The trunk's head is the input on the top's clock net that leads to the
 # trunk, which moves up as delay buffers go in ahead of the trunk
-set trunk_head [[$block findInst slice_trunk_root] findITerm A]
+set trunk_head [[$block findInst [expr {$feed_count > 0 ? "slice_trunk_feed_0" : "slice_trunk_root"}]] findITerm A]
 set top_net $clock_net
 set delay_count 0
 
@@ -451,14 +486,37 @@ estimate_parasitics -placement
 puts [format "%d top registers behind the taps at %.1f ps, %d others at %.1f ps" \
   [llength $tapped_pins] [mean_arrival $tapped_pins] [llength $other_pins] [mean_arrival $other_pins]]
 
+# The trunk side takes a repeater with 60 um of wire while it is more than
+# 60 ps early, so that it scales with the corner as the regions' branches
+# do, and a BUFx4 for the rest. The extra repeaters zigzag in the south
+# strip beside the clock entry.
+set trunk_hops 0
+proc trunk_hop {name} {
+  global block trunk_head trunk_hops port_x port_y dbu
+  set x [expr {$port_x + ($trunk_hops % 2 == 0 ? 60 * $dbu : 0)}]
+  set y [expr {$port_y + (4 + $trunk_hops % 2 * 2) * $dbu}]
+  add_trunk_buffer $name $x $y [$trunk_head getNet]
+  set new_net [[[$block findInst $name] findITerm Y] getNet]
+  $trunk_head disconnect
+  $trunk_head connect $new_net
+  incr trunk_hops
+  set trunk_head [[$block findInst $name] findITerm A]
+}
+
 while 1 {
   estimate_parasitics -placement
   set target [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
   set top_mean [mean_arrival $tapped_pins]
-  puts [format "slice registers at %.1f ps, top registers at %.1f ps, %d delay buffers" \
-    $target $top_mean $delay_count]
-  if {abs($top_mean - $target) <= 20 || $delay_count >= 40} {
+  set target_ff [expr {[mean_arrival $slice_clock_pins min] + $slice_latency_ff}]
+  set top_ff [mean_arrival $tapped_pins min]
+  puts [format "slice registers at %.1f ps (FF %.1f), top registers at %.1f ps (FF %.1f), %d delay buffers, %d trunk repeaters" \
+    $target $target_ff $top_mean $top_ff $delay_count $trunk_hops]
+  if {abs($top_mean - $target) <= 20 || $delay_count + $trunk_hops >= 40} {
     break
+  }
+  if {$top_mean - $target > 60} {
+    trunk_hop slice_trunk_hop_$trunk_hops
+    continue
   }
 
   if {$top_mean < $target} {
@@ -474,6 +532,32 @@ while 1 {
     set trunk_head [[$block findInst clock_delay_$delay_count] findITerm A]
   }
   incr delay_count
+}
+
+# Each side's mean clock arrival at SS and FF
+estimate_parasitics -placement
+dict for {region pins} $region_pins {
+  puts [format "clock region %s: SS %.1f ps, FF %.1f ps" $region \
+    [mean_arrival $pins max] [mean_arrival $pins min]]
+}
+puts [format "slice registers: SS %.1f ps, FF %.1f ps" \
+  [expr {[mean_arrival $slice_clock_pins max] + $slice_latency}] \
+  [expr {[mean_arrival $slice_clock_pins min] + $slice_latency_ff}]]
+set column_clock_pins [dict create]
+foreach pin $slice_clock_pins {
+  if {[regexp {g_column\\?\[(\d)\\?\]} [get_full_name $pin] -> column]} {
+    dict lappend column_clock_pins $column $pin
+  }
+}
+foreach column [lsort [dict keys $column_clock_pins]] {
+  set pins [dict get $column_clock_pins $column]
+  puts [format "slice registers of column %d: SS %.1f ps, FF %.1f ps" $column \
+    [expr {[mean_arrival $pins max] + $slice_latency}] [expr {[mean_arrival $pins min] + $slice_latency_ff}]]
+}
+
+# A study of the trees alone stops here
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -530,6 +614,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 puts "hold cells before repair: [hold_cell_count]"
+hold_at_loads 10 150 4 placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 puts "hold cells after repair: [hold_cell_count]"
 

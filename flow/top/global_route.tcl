@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
+source [file join [file dirname [info script]] hold_loads.tcl]
 
 set build_dir $::env(TOP_BUILD)
 
@@ -62,6 +63,11 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 puts "hold cells before repair: [hold_cell_count]"
+global_route -start_incremental
+hold_at_loads 10 150 1 global_routing
+detailed_placement -max_displacement {3000 600}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 puts "hold cells after repair: [hold_cell_count]"
 

@@ -33,16 +33,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # markers), so the M6 to M7 arrays are spread. M8 and M9 carry only the
 # supply, and M9 reads 0.4 ohm a square: with straps of 1.6 um on the 25 um
 # pitch, the drop was 2.21% of VDD at the east strip against the top's 1.8%
-# (runs/outline_pass.rst). The kit's widest M8 and M9 wire is 2.0 um, so
-# each rail has a 2.0 um strap every 12.5 um, 2.5 times the metal of before.
+# (runs/outline_pass.rst). The kit's widest M8 and M9 wire is 2.0 um. The
+# sign-off drop check feeds each slice's current at the middle of its M6
+# pin straps, so the drop lies on the M6, V6 and M7 path to the mesh: with
+# M7 every 10.8 um and M8 and M9 every 12.5 um the drop was 3.34% of VDD and
+# 2.57% of VSS, and the grid study (scripts/grid_study.sh,
+# runs/closure_pass.rst, section 8) gave 1.64% and 1.52% with M7 every
+# 5.4 um, which doubles the V6 crossings with the slices' M6 straps, and M8
+# and M9 every 6.25 um. M7 is the top's only signal layer over the slices,
+# and its straps now take about a third of its tracks there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.6   -pitch 12.5 -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.768 -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
