@@ -877,12 +877,19 @@ branches of very different length, and two egress registers 2 um apart were
 clocked 159 ps apart. The flow adds BUFx4 stages ahead of the earlier regions'
 taps until every region's mean arrival lies within 20 ps of the latest.
 
-The top's own clk registers are balanced to the slices' internal insertion
-delay. Each slice view comes with the mean clock arrival at its registers
-(about 340 ps at SS for the clock tree stage), and the flow adds BUFx4 stages at
-the root of whichever side is early, the top's tree or the trunk, until the mean
-arrival at the top's registers and at the slices' registers agree within 15 ps
-at SS. The hclk and tck trees are small and stay in the south strip. In test
+The trunk's root is fed like the regions' taps, by a BUFx16f repeater every
+60 um from the clock entry (three of them), so that both sides are repeated
+wire and scale alike between corners; a single BUFx4 that once drove the
+170 um to the root gave the trunk a delay that scaled 1.9 times from FF to
+SS against 1.4 times for the regions' branches. The top's own clk registers
+are balanced to the slices' internal insertion delay. Each slice view comes
+with the mean clock arrival at its registers at SS and at FF (253.2 and
+133.6 ps for the routed slice), and the flow adds stages at the root of
+whichever side is early, the top's tree or the trunk, until the mean
+arrival at the top's registers and at the slices' registers agree within
+20 ps at SS: on the trunk a further 60 um repeater while it is more than
+60 ps early, else a BUFx4. The tree stage reports both sides' means at SS
+and FF. The hclk and tck trees are small and stay in the south strip. In test
 mode the hclk registers move to the tree of the test clock mux.
 
 Inside a slice the banks are taken off the clock net before the tree is built,

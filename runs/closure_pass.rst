@@ -543,3 +543,120 @@ delay cells at the slice edge (or mend their hold ahead of the register
 pins, as ``flow/mend_hold.tcl`` does); the grid of section 8; registers on
 the three die-crossing paths of section 7; one routing pass in the top's
 repair round, since the touchup stage routes the whole top again.
+
+10. Top clock trunk and grid, rebuilt on a new machine (82233c0)
+===============================================
+
+The build folder did not survive onto this session's machine, so both
+levels were built again from their committed files. The slice's flow was
+run unchanged (``make slice-views slice-gds``, 8 threads): its second
+repair round ended as in section 6, at +0.18 ps of setup and +3.96 ps of
+hold in the flow's extraction with no routing marker, and its views give
+the same mean register latency (253.2 ps at SS, 176.9 at TT, 133.6 at FF).
+The slice's sign-off of section 6 was not run again.
+
+Tree study. The balance of section 9 was measured at placement estimates
+only. A study script (not part of the flow) built the top's trees on a
+placed top with the slice's clock-tree-stage views and read each side's
+mean clock arrival at SS (late) and FF (early), at placement estimates and
+again after a global route of the whole top, with the trunk of section 9
+(BUFx4 delay cells between the clock entry and the root) and with the trunk
+of this commit (root fed by 60 um repeaters from the entry, further
+repeaters while the trunk is more than 60 ps early):
+
+.. code-block:: text
+
+                            placement estimate          global route
+                            SS        FF                SS        FF
+    BUFx4 trunk   slices    790.0     433.6             807.1     444.4
+                  east      799.8     390.5             916.9     466.1
+    repeated      slices    825.1     459.1             889.2     502.7
+                  east      809.7     394.4             921.2     466.5
+
+    slice-driven top loads below 10 ps of hold at global route (of 1,364):
+    BUFx4 trunk 281, worst -91.0 ps (u_egress.in_key_q[485]); repeated 91, worst -26.0 ps
+
+Two findings. First, the trunk of repeated wire keeps the slices later
+than the east strip at FF after global route (36 ps) where the BUFx4 trunk
+let the east strip overtake them (22 ps), and the egress inputs' hold
+misses fall from 281 to 91. Second, global route adds far more delay to
+the east region (8,149 registers behind one tap) than to the trunk: 111 ps
+at SS and 72 at FF against 64 and 44, and the east region then stands
+about 95 ps after the south and west regions at SS, so the placement
+estimate on which both loops balance does not hold for the east subtree.
+Legalising the tree before the balance changes the estimate by under
+20 ps, so the difference is in the routed wire, not in cell positions.
+
+``hold_at_loads`` (``flow/top/hold_loads.tcl``) was tried on the same
+study database after global route: 91 delay cells at the load pins took the
+worst slice-driven load from -26.0 to +7.4 ps of hold.
+
+Which clock wire model predicts the routed estimate: on the same study tree
+(repeated trunk), the placement estimate with other clock wire models
+against the global route's arrivals (mean SS/FF in ps):
+
+.. code-block:: text
+
+    model                          east         channel      west         south        slices
+    global route                   921.2/466.5  867.9/424.1  827.6/401.5  823.6/383.9  889.2/502.7
+    M5 (the flow's)                809.7/394.4  818.6/390.6  804.4/386.7  801.3/370.5  825.1/459.1
+    M4                             839.2/409.4  842.6/402.6  829.1/399.1  817.2/378.0  849.7/474.3
+    M3                             860.2/443.0  852.1/425.0  841.8/423.3  817.0/389.2  901.7/520.1
+    M2                             964.0/510.9  934.5/477.5  926.9/477.5  866.8/420.5  1009.8/595.1
+    M5 R doubled                   899.4/466.8  884.0/443.4  874.5/442.8  837.2/400.4  940.4/546.0
+    M5 C 1.5 times                 927.9/446.9  916.7/433.4  904.5/431.4  869.8/398.2  910.8/507.8
+
+M3's wire model predicts the trunk, the channel, west and south regions
+within about 20 ps at both corners; the east region alone is 61 ps (SS)
+and 24 ps (FF) slower at global route than any uniform model that fits
+the others. Its delay is local to the east strip (8,149 registers in a
+50 um strip, the top's most crowded routing), not a wire model that the
+flow could correct as a whole.
+
+The build (``make top-place``, then ``make top-cts`` and the global route
+stage, 8 threads on CPUs 0 to 7, final slice views). Stage lines:
+
+.. code-block:: text
+
+    place      1,295 s
+    cts        1,747 s     slice trunk: 3 repeaters from the clock entry to its root
+                           slice registers at 671.4 ps (FF 356.2), top registers at 690.0 ps (FF 349.0),
+                             0 delay buffers, 0 trunk repeaters
+                           clock region east: SS 690.1 ps, FF 350.5 ps  (channel 705.5/351.8,
+                             west 684.8/343.0, south 681.7/326.7)
+                           worst slack max -140.27  worst slack min -115.94  (before repair)
+                           hold_at_loads: round 0, 283 pins below 10 ps of hold (worst -46.5 ps)
+                           hold_at_loads: round 1, 48 pins below 10 ps of hold (worst -3.3 ps)
+                           hold_at_loads: 331 delay cells
+                           hold cells after repair: 994
+                           worst slack max -62.71   worst slack min -2.13
+    global_route  4,904 s  overflow 0 / 0 / 0 after 50 iterations (24.70% usage, M7 21.25%)
+                           worst slack max -157.81  tns -56.5 ns  worst slack min -61.83  (before repair)
+                           repair_design: 392 slew violations, 461 buffers in 306 nets
+                           [WARNING GRT-0115] Global routing finished with congestion.
+                           repair_timing -setup: WNS -1565.1 ps at u_egress.in_handle_q[81], -1418.0 after
+                           [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+With the repeated trunk the tree stage balanced both sides at both corners
+with no delay stage (the slices 19 ps before the top at SS and 7 ps after
+it at FF), and the tree stage's hold repair needed 994 delay cells, 331 of
+them at the slice-driven loads. The denser grid routed with no overflow.
+
+The global route stage failed twice over. Its hold step called the
+estimate inside an incremental route, which the estimator refuses
+(EST-0005); the stage's database was not written. Before that, the
+incremental route after the slew repair, which reroutes only the 306
+repaired nets and the cells that legalising moved and keeps every other
+net where it lies, ended with congestion, and setup fell from -157.8 ps to
+-1,565 ps at the egress input registers: the same detour as in section 9,
+but here before any hold cell was put in. The crowding at the east edges of
+the column-3 slices is therefore not made by the hold cells alone; an
+incremental route there cannot find room that the first route, with its
+fifty congestion iterations, found.
+
+Fix in the flow: after the slew repair the stage routes the whole top
+again with the same fifty iterations (about 28 minutes), and the hold
+step's rounds read the estimate before each incremental route starts.
+The tree stage's database was kept: the change to ``hold_loads.tcl`` adds
+the ``none`` option only, and the tree stage's calls take the unchanged
+``placement`` path, so its stamp was brought to the new content by hand.

@@ -50,23 +50,47 @@ report_corner_timing $build_dir/global_route_before_repair.rpt
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
 
-# The resizer reroutes the nets that it changes, and each legalisation is
-# followed by an incremental route of the nets whose cells moved
+# The resizer reroutes the nets that it changes. After the slew repair the
+# whole top is routed again with the congestion iterations of the first
+# route: on the build of 82233c0 the first route ended with no overflow and
+# -157.8 ps of setup, and an incremental route of the 306 repaired nets and
+# the moved cells, which keeps every other net where it lies, ended with
+# congestion (GRT-0115) and setup at -1,565 ps at the egress input
+# registers (u_egress.in_handle_q[81]), the nets from the column-3 slices'
+# east edges (runs/closure_pass.rst, section 10).
 repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
 detailed_placement -max_displacement {3000 600}
-global_route -end_incremental -allow_congestion
+global_route \
+  -guide_file $build_dir/route.guide \
+  -congestion_iterations 50 \
+  -congestion_report_file $build_dir/congestion_slew_repair.rpt \
+  -allow_congestion \
+  -verbose
 
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 puts "hold cells before repair: [hold_cell_count]"
-global_route -start_incremental
-hold_at_loads 10 150 1 global_routing
-detailed_placement -max_displacement {3000 600}
-global_route -end_incremental -allow_congestion
+# One delay cell a load in each round, each round routed before the next
+# one reads its timing. Inside an incremental route the estimate cannot be
+# read again (EST-0005), so each round reads it before its route starts,
+# and the first round takes the resizer's own.
+for {set round 0} {$round < 3} {incr round} {
+  if {$round > 0} {
+    estimate_parasitics -global_routing
+  }
+  global_route -start_incremental
+  set added [hold_at_loads 10 150 1 none]
+  detailed_placement -max_displacement {3000 600}
+  global_route -end_incremental -allow_congestion
+  if {$added == 0} {
+    break
+  }
+}
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 puts "hold cells after repair: [hold_cell_count]"

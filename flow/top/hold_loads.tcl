@@ -33,14 +33,20 @@ proc slice_driven_loads {} {
 }
 
 # margin: hold slack to reach, ps; setup_floor: setup slack a load must keep
-# before a cell goes in, ps; parasitics: placement or global_routing
+# before a cell goes in, ps; parasitics: placement, global_routing, or none
+# for the first round to take the parasitics that the timer holds
 proc hold_at_loads {margin setup_floor rounds parasitics} {
   set block [ord::get_db_block]
   set loads [slice_driven_loads]
   puts "hold_at_loads: [llength $loads] top load pins on slice-driven nets"
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -$parasitics
+    if {$parasitics ne "none" || $round > 0} {
+      if {$parasitics eq "none"} {
+        error "hold_at_loads: a second round needs an estimate, and none was named"
+      }
+      estimate_parasitics -$parasitics
+    }
     set failing {}
     set kept 0
     set worst INF
