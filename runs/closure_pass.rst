@@ -553,7 +553,17 @@ run unchanged (``make slice-views slice-gds``, 8 threads): its second
 repair round ended as in section 6, at +0.18 ps of setup and +3.96 ps of
 hold in the flow's extraction with no routing marker, and its views give
 the same mean register latency (253.2 ps at SS, 176.9 at TT, 133.6 at FF).
-The slice's sign-off of section 6 was not run again.
+The whole ``signoff run`` of the rebuilt slice (``-j 7``, without
+``--record``, out ``build/signoff/slice_rebuild``) gave the figures of
+section 6 to the last digit:
+
+.. code-block:: text
+
+    PASS  slack        72 of 72 items passed, 1039 s
+    PASS  clocks       20 of 20 items passed, 2475 s
+    figures: ... cell_area_um2=8957.9 ... power_mw=55.208 period_ns=0.909 setup_slack_ns=0.000178
+             hold_slack_ns=0.005037 timed_endpoints=98098 ...
+    SIGNOFF PASS ses_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Tree study. The balance of section 9 was measured at placement estimates
 only. A study script (not part of the flow) built the top's trees on a

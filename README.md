@@ -29,6 +29,17 @@ views with the flow of f9a62ea to 53369af (section 9); that build is judged
 by a partial sign-off run only, since global route after hold repair sent
 324 nets round the east edge of the column-3 slices and setup came out at
 -2.15 ns in the flow (section 9 gives the cause and the next build's fix).
+On a new machine (section 10) the slice was built again from its files and
+its whole sign-off run gave the same SIGNOFF PASS and figures; the top was
+built again through its clock tree stage with the flow of 82233c0 (a
+clock trunk of repeated wire, delay cells at the slice-driven loads, the
+denser M7, M8 and M9 grid), which balanced both sides at SS and FF with no
+delay stage and 994 hold cells. Its global route stage stopped on an
+estimator error, after its incremental route had sent the egress inputs
+round the column-3 slices again (setup -1,565 ps); the stage now routes the
+whole top again after its slew repair (a85274a), and no top of that flow
+has reached detailed routing. The layout picture is still that of section
+9.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -85,11 +96,17 @@ Open:
   cells for FF hold, from a tree balanced at SS, crowd global route into
   detours); port skew 70.6 ps, clock pin slew 103.1 ps
 - top drop: the check feeds each slice's current at the middle of its pin
-  straps; a grid with M7 at 5.4 um and M8 and M9 at 6.25 um gives 1.64% and
-  1.52% in the grid study (section 8), not yet built
+  straps; the grid with M7 at 5.4 um and M8 and M9 at 6.25 um gave 1.64% and
+  1.52% in the grid study (section 8); it is the flow's grid since 82233c0
+  and routed globally with no overflow, but no routed top has it yet
+- top global route (section 10): an incremental route after the slew
+  repair leaves the east edges of the column-3 slices congested and the
+  egress inputs detoured; the east clock region (8,149 registers) arrives
+  about 95 ps after the other regions at SS once routed, which no uniform
+  clock wire model in the placement estimate predicts
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
-- CI took 1,335 s on the last landed run, against an aim of 20 minutes
+- CI took 1,443 s on the last landed run, against an aim of 20 minutes
 
 ## Targets and results
 
