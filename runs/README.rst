@@ -540,3 +540,23 @@ each run that decided something is in the file named in the last column.
      - 7 router violations
      - 8,249
      - closure_pass.rst
+   * - slice rebuilt on a new machine (82233c0): SIGNOFF PASS, same figures
+     - ses_slice
+     - sign-off
+     - +0.18
+     - 0.00
+     - +5.0 (FF)
+     - 0
+     - none
+     - 8,958
+     - closure_pass.rst
+   * - top, repeated clock trunk and denser grid (82233c0, a85274a)
+     - ses_top
+     - global route (stage unfinished)
+     - -289.5 (global route after slew repair)
+     - --
+     - -39.3 (global route)
+     - 0
+     - --
+     - --
+     - closure_pass.rst

@@ -670,3 +670,45 @@ step's rounds read the estimate before each incremental route starts.
 The tree stage's database was kept: the change to ``hold_loads.tcl`` adds
 the ``none`` option only, and the tree stage's calls take the unchanged
 ``placement`` path, so its stamp was brought to the new content by hand.
+
+Where the -1,565 ps comes from. A study script ran the stage of 82233c0 on
+the same tree database up to its incremental route after the slew repair
+and read the path and the detours (guide length over twice the pins' half
+perimeter plus 50 um):
+
+.. code-block:: text
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    worst slack max -1565.14   worst slack min -7.98
+    detoured nets: 229, 35.4 mm over their half perimeter
+
+    g_row[0].g_column[3].u_slice/egress_out_handle[145]   cap 130.6 fF          986.4
+    wire7460/Y (BUFx24_ASAP7_75t_R)                        cap 90.6 fF   1268.4  2254.7
+    u_egress.in_handle_q[81]_reg/D                         slew 1739.1   578.8  2833.5
+
+Before the slew repair this path met setup. The slew repair put a
+long-wire repeater (``wire7460``) on the net from the column-3 slice's
+east edge to the egress input register; the legaliser moved repair
+buffers up to 142.3 um (its summary after the repair), so the repeater no
+longer lies on the net's way, and the slice's output pin now drives
+130.6 fF to it. The detours follow the repeaters, and the incremental route
+then has no room left at the slices' east edges. Next fix: keep the nets
+from a slice's output to the top's loads out of the slew repair as the
+nets between slices are (their slew met the limit before it), and put only
+hold cells at their loads.
+
+The stage of a85274a on the same tree database (8 threads, CPUs 0 to 7)
+routes the whole top again after the same slew repair (461 buffers in 306
+nets, legaliser's largest move 142.3 um):
+
+.. code-block:: text
+
+    global_route (after the slew repair)  overflow 0 / 0 / 0 (25.32% usage, M7 21.13%), 23 min 45 s
+    worst slack max -289.48
+    worst slack min -39.27
+
+against -1,565 ps and congestion from the incremental route of the same
+repair. The stage's setup repair, hold rounds and last routes were still
+running when the session ended, so this stage has no database and the top
+no routed one; the misplaced repeaters remain (-289.5 ps against -157.8
+before the slew repair), which the fix named above removes.

@@ -37,8 +37,9 @@ denser M7, M8 and M9 grid), which balanced both sides at SS and FF with no
 delay stage and 994 hold cells. Its global route stage stopped on an
 estimator error, after its incremental route had sent the egress inputs
 round the column-3 slices again (setup -1,565 ps); the stage now routes the
-whole top again after its slew repair (a85274a), and no top of that flow
-has reached detailed routing. The layout picture is still that of section
+whole top again after its slew repair (a85274a), which took setup to
+-289.5 ps with no overflow; that stage did not finish in the session, and
+no top of that flow has reached detailed routing. The layout picture is still that of section
 9.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
@@ -99,9 +100,12 @@ Open:
   straps; the grid with M7 at 5.4 um and M8 and M9 at 6.25 um gave 1.64% and
   1.52% in the grid study (section 8); it is the flow's grid since 82233c0
   and routed globally with no overflow, but no routed top has it yet
-- top global route (section 10): an incremental route after the slew
-  repair leaves the east edges of the column-3 slices congested and the
-  egress inputs detoured; the east clock region (8,149 registers) arrives
+- top global route (section 10): the slew repair puts long-wire
+  repeaters on the nets from the column-3 slices to the egress inputs, which
+  legalising moves off their way (a slice pin then drives 130.6 fF); an
+  incremental route after it detoured 229 nets (-1,565 ps), a whole route
+  again gives -289.5 ps with no overflow; keeping those nets out of the
+  slew repair is the next fix; the east clock region (8,149 registers) arrives
   about 95 ps after the other regions at SS once routed, which no uniform
   clock wire model in the placement estimate predicts
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
