@@ -175,6 +175,7 @@ module ses_egress
     logic [WORD_BITS-1:0]      write_word;
     logic [STREAM_ENTRIES-1:0] write_position_next;
     logic [2:0]                count_next;
+    logic [STREAM_ENTRIES-1:0] write_allowed_next;
 
     // write_allowed_q is the write position while the FIFO is not full, and
     // zero while it is full, kept a cycle ahead from the next pointer and
@@ -204,8 +205,25 @@ module ses_egress
           read_position_q[s] <= rotate(read_position_q[s], 1);
         end
         count_q[s]         <= count_next;
-        write_allowed_q[s] <= (count_next != 3'(STREAM_ENTRIES)) ? write_position_next : '0;
+        write_allowed_q[s] <= write_allowed_next;
       end
+    end
+
+    // Each entry's write enable is a register of its own, entry_hold_q, low
+    // exactly when in_valid_q & write_allowed_q is high: both registers load
+    // at the same edge, from stream_valid and from the next write_allowed.
+    // One in_valid_q register decoding the enables of all six entries (804
+    // loads) missed setup by 157.8 ps at SS after global route on the build
+    // of 82233c0 (runs/closure_pass.rst, section 10). Held active low, the
+    // enable maps to two cells a word bit; active high it took three (6,400
+    // more inverters in synthesis).
+    logic [STREAM_ENTRIES-1:0] entry_hold_q;
+
+    assign write_allowed_next = !stream_rst_n[s] ? STREAM_ENTRIES'(1) :
+                                (count_next != 3'(STREAM_ENTRIES)) ? write_position_next : '0;
+
+    always_ff @(posedge clk) begin
+      entry_hold_q <= ~({STREAM_ENTRIES{stream_valid[s]}} & write_allowed_next);
     end
 
     // Entry storage. The entries are enable registers on the ungated tree:
@@ -216,7 +234,7 @@ module ses_egress
         logic [WORD_BITS-1:0] word_q;
 
         always_ff @(posedge clk) begin
-          if (in_valid_q[s] & write_allowed_q[s][2*entry+bank]) begin
+          if (!entry_hold_q[2*entry+bank]) begin
             word_q <= write_word;
           end
         end
@@ -307,36 +325,75 @@ module ses_egress
   // ==========================================================================
 
   // The grant is registered as one-hot entry selects, so the cycle that
-  // follows is only the read multiplexer into the output register.
-  logic [SELECTS-1:0] select_q [2];
-  logic               beat_q;
-  logic               pair_q;
-  logic               swap_q;
-  logic [2:0]         slice_q;
+  // follows is only the read multiplexer into the output register. The
+  // selects and the bank swap are kept in one copy for each group of
+  // READ_GROUP_BITS word bits: a single copy drove 134 read terms (the swap
+  // 268 multiplexers) spread over the east strip, and its paths to
+  // out_handle_q missed setup by 62.7 ps at SS after the clock tree on the
+  // build of 82233c0 (runs/closure_pass.rst, section 10). The keep
+  // attribute stops synthesis from merging the equal copies.
+  localparam int READ_GROUP_BITS = 34;
+  localparam int READ_GROUPS     = (WORD_BITS + READ_GROUP_BITS - 1) / READ_GROUP_BITS;
+
+  logic [SELECTS-1:0]     select_next [2];
+  logic                   swap_next;
+  logic [SELECTS-1:0]     select_q [READ_GROUPS][2];
+  logic [READ_GROUPS-1:0] swap_q;
+  logic                   beat_q;
+  logic                   pair_q;
+  logic [2:0]             slice_q;
+
+  always_comb begin
+    swap_next = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [STREAM_ENTRIES-1:0] read_entries;
+      read_entries = read_position_q[s] | (pop_second[s] ? rotate(read_position_q[s], 1) : '0);
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int entry = 0; entry < BANK_ENTRIES; entry++) begin
+          select_next[bank][BANK_ENTRIES*s+entry] = pop_first[s] & read_entries[2*entry+bank];
+        end
+      end
+      if (grant[s]) begin
+        swap_next = |(read_position_q[s] & {BANK_ENTRIES{2'b10}});
+      end
+    end
+  end
+
+  // One process a copy: the attribute then holds on each copy's register
+  for (genvar group = 0; group < READ_GROUPS; group++) begin : g_read_copy
+    logic [SELECTS-1:0] copy_bank0_q;
+    logic [SELECTS-1:0] copy_bank1_q;
+    logic               copy_swap_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy_bank0_q  <= '0;
+        copy_bank1_q <= '0;
+        copy_swap_q <= 1'b0;
+      end else begin
+        copy_bank0_q  <= select_next[0];
+        copy_bank1_q <= select_next[1];
+        copy_swap_q <= swap_next;
+      end
+    end
+
+    assign select_q[group][0] = copy_bank0_q;
+    assign select_q[group][1] = copy_bank1_q;
+    assign swap_q[group]      = copy_swap_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_q[0] <= '0;
-      select_q[1] <= '0;
-      beat_q      <= 1'b0;
-      pair_q      <= 1'b0;
-      swap_q      <= 1'b0;
-      slice_q     <= 3'd0;
+      beat_q  <= 1'b0;
+      pair_q  <= 1'b0;
+      slice_q <= 3'd0;
     end else begin
       beat_q  <= beat_grant;
       pair_q  <= |pop_second;
-      swap_q  <= 1'b0;
       slice_q <= 3'd0;
       for (int s = 0; s < SLICES; s++) begin
-        logic [STREAM_ENTRIES-1:0] read_entries;
-        read_entries = read_position_q[s] | (pop_second[s] ? rotate(read_position_q[s], 1) : '0);
-        for (int bank = 0; bank < 2; bank++) begin
-          for (int entry = 0; entry < BANK_ENTRIES; entry++) begin
-            select_q[bank][BANK_ENTRIES*s+entry] <= pop_first[s] & read_entries[2*entry+bank];
-          end
-        end
         if (grant[s]) begin
-          swap_q  <= |(read_position_q[s] & {BANK_ENTRIES{2'b10}});
           slice_q <= 3'(s);
         end
       end
@@ -351,14 +408,16 @@ module ses_egress
   logic [WORD_BITS-1:0] low_word;
   logic [WORD_BITS-1:0] high_word;
 
-  // One-hot read multiplexer, reduced per bit so the OR forms a tree
+  // One-hot read multiplexer, reduced per bit so the OR forms a tree, each
+  // bit on its group's copy of the selects and the swap
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     for (genvar bit_index = 0; bit_index < WORD_BITS; bit_index++) begin : g_bit
       logic [SELECTS-1:0] terms;
 
       for (genvar s = 0; s < SLICES; s++) begin : g_term
         for (genvar entry = 0; entry < BANK_ENTRIES; entry++) begin : g_entry
-          assign terms[BANK_ENTRIES*s+entry] = select_q[bank][BANK_ENTRIES*s+entry] & bank_word[bank][s][entry][bit_index];
+          assign terms[BANK_ENTRIES*s+entry] = select_q[bit_index / READ_GROUP_BITS][bank][BANK_ENTRIES*s+entry] &
+                                               bank_word[bank][s][entry][bit_index];
         end
       end
 
@@ -366,8 +425,10 @@ module ses_egress
     end
   end
 
-  assign low_word  = swap_q ? read_word[1] : read_word[0];
-  assign high_word = swap_q ? read_word[0] : read_word[1];
+  for (genvar bit_index = 0; bit_index < WORD_BITS; bit_index++) begin : g_swap
+    assign low_word[bit_index]  = swap_q[bit_index / READ_GROUP_BITS] ? read_word[1][bit_index] : read_word[0][bit_index];
+    assign high_word[bit_index] = swap_q[bit_index / READ_GROUP_BITS] ? read_word[0][bit_index] : read_word[1][bit_index];
+  end
 
   logic         out_valid_q;
   logic [5:0]   out_dest_q;
