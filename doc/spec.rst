@@ -402,6 +402,18 @@ when its oldest entry ends a run or when two entries are present, and the link
 holds a credit. The loop from the edge that captures ``egress_credit`` to the edge
 that launches the beat lies inside the east strip and is three cycles long.
 
+The FIFO entries spread over the east strip, so their control registers are
+kept close to the registers that they drive. Each entry's write enable is a
+register of its own (``entry_hold_q``, active low), loaded at the same edge as
+``in_valid_q`` and ``write_allowed_q`` and equal to their AND: one
+``in_valid_q`` register decoding six entries' enables (804 loads) missed setup
+by 157.8 ps at SS after global route on the build of 82233c0. The registered
+read selects and the bank swap are kept in four copies, one for each 34-bit
+group of the entry word, which synthesis keeps apart by attribute: one copy
+drove 134 read terms (the swap 268 multiplexers), and those paths missed by
+62.7 ps at SS after the clock tree. Both are in runs/closure_pass.rst,
+section 10; the change adds 195 registers (10,613 to 10,808 in synthesis).
+
 6 Budgets
 =========
 

@@ -712,3 +712,116 @@ repair. The stage's setup repair, hold rounds and last routes were still
 running when the session ended, so this stage has no database and the top
 no routed one; the misplaced repeaters remain (-289.5 ps against -157.8
 before the slew repair), which the fix named above removes.
+
+11. Egress registers near their loads, top routed again (685a84f)
+===============================================
+
+What the global route of section 10 showed. With the tree of 82233c0 the
+worst setup path after the first global route ran inside the east strip:
+
+.. code-block:: text
+
+    u_egress.in_valid_q[4]_reg/CLK                            842.9   (late edge, SS)
+    ... wire3859, wire3858 (11 loads), NOR2, six wire buffers, wire1583 163.0 ps
+    u_egress.g_stream[4].g_bank[0].g_entry[0].word_q[122]_reg/D   1752.3
+    capture clock at the register                             679.8 + 909.0
+    clock reconvergence pessimism                              67.9
+    slack                                                    -157.8
+
+One ``in_valid_q`` register decoded the write enables of its stream's six
+entries (804 loads over the strip), and its 909 ps of data path were mostly
+long-wire buffers. The two registers' branches of the east tree also
+differed by 95 ps at SS (163 ps between the late and the early edge, less
+67.9 ps of common path), where the placement estimate had them even. At the
+tree stage the worst paths were the read selects into ``out_handle_q``
+(``select_q[0][19]`` to ``out_handle_q[15]``, -62.7 ps): each select drove
+134 read terms and the bank swap 268 multiplexers.
+
+RTL change (685a84f, ``ses_egress``; specification, section 5.5):
+
+- each entry's write enable is a register of its own, ``entry_hold_q``,
+  loaded from ``stream_valid`` and the next ``write_allowed`` at the edge
+  that loads ``in_valid_q`` and ``write_allowed_q``, and low exactly when
+  their AND is high. Held active high it mapped to three cells a word bit
+  (45,550 cells in synthesis, 6,400 more inverters); active low, to two
+  (39,070);
+- the read selects and the bank swap are kept in four copies, one for each
+  34-bit group of the entry word, one process a copy with the keep
+  attribute. With the copies in one process, or as an unpacked array,
+  synthesis merged them into one register again (48 select registers and
+  one swap register in the netlist); each copy in its own process keeps
+  them (192 and 4).
+
+Top bench 16 of 16, mutants 2 of 2 items, coverage 3 of 3
+(``make bench-top``, ``build/signoff/bench_ses_top``); throughput 3.268
+tags per cycle and seal time 279 cycles, as before. Top synthesis 38,669 to
+39,070 cells, 5,960 to 5,810 um2, registers 10,613 to 10,808.
+
+A trial split of the east clock region into halves at the middle of the
+slice array, each with its own tap and tree, was stopped at the tree stage:
+the northern tap lies nine repeaters from the clock entry against six for
+the southern one, so the halves' trees came out at 882.3 and 753.6 ps (SS)
+and the region balance needed 37 delay buffers, with the top's registers at
+825.7 ps against 690.0 in section 10. The split is not in the flow.
+
+The build (``make top-place``, ``make top-cts``, ``make top-route``, 8
+threads on CPUs 0 to 7, final slice views). Stage lines:
+
+.. code-block:: text
+
+    place      1,575 s     worst slack max -10.41 (section 10: -59.92)
+    cts          675 s     clock region east: SS 732.3 ps, FF 370.9 ps  (channel 742.5/372.4,
+                             west 752.2/374.5, south 746.2/362.6)
+                           slice registers: SS 747.3 ps, FF 402.0 ps
+                           hold_at_loads: 201 delay cells; hold cells after repair: 988
+                           worst slack max -27.51   worst slack min -9.92
+    global_route           first route 2 min 20 s: overflow 0 / 0 / 0, 18.92% usage, 785.0 mm
+                             (section 10: 24 min 47 s, 24.70%, 1,013.7 mm)
+                           worst slack max -118.46  tns -2.90 ns  worst slack min -38.11  (before repair)
+                           slew repair, 2,772 slice-driven nets kept: 251 violations, 159 buffers in
+                             199 nets, legaliser's largest move 74.5 um (section 10: 142.3 um)
+                           second route 2 min 0 s: 19.13%, 795.0 mm; worst slack max -144.93
+                           repair_timing -setup: -144.93 to -8.37 ps
+                           hold_at_loads after routing: 5, then 1, then 0 pins below 10 ps (6 cells)
+                           repair_timing -hold: 148 endpoints, 116 hold buffers, -6.66 ps left at
+                             u_egress.link_credit_q; hold cells in all 1,110
+                           slew repair after hold, nets from slices kept: 167 violations, 75 buffers
+                           last whole route (no overflow in any route of the stage):
+                             worst slack max -108.55  tns -1.13 ns  worst slack min -5.28
+                             30 pins over the slew limit at SS (worst wire3306/A, 421.9 ps)
+    global_route  1,408 s  in all
+
+The first two attempts at this stage stopped. The hold cells that
+``hold_at_loads`` names went on from ``hold_load_0`` again, and the tree
+stage's cells already held those names (``invalid command name "NULL"``):
+names now go on from the last free one; the tree stage's own calls name
+the same cells as before, so its database was kept and its stamp brought
+to the new content by hand. Then the first repair after the hold rounds
+stopped on EST-0104 ("inconsistent parasitics state"), both inside and
+after incremental routes: the estimator keeps a list of the nets changed
+since its last estimate, the placement estimate empties it and the
+global-route estimate does not (OpenROAD's ``EstimateParasitics.cc``, read
+for this), and ``hold_at_loads`` edits the database directly. The stage
+now routes the whole top after each repair (about two minutes a route with
+this RTL) and estimates for placement before it estimates for global
+route.
+
+Where the top stands after the stage, in the flow's global-route estimate:
+the egress paths of section 10 are gone, and the worst paths cross the
+die:
+
+.. code-block:: text
+
+    u_ingest.tags_in_high_q[22] (west strip) to u_ahb_regs.tags_in_q[30] (south strip)  -108.5
+      860 ps of data, 760 of it long-wire buffers (wire2134 196.0 ps, wire3334 199.7 ps)
+    u_core_reset.stage1 to u_egress.out_run_end_q                                        -48.7
+    u_core_reset.stage1 to the slices (0,0) and (1,0)                                    -40.2
+    u_egress word_q[133] of stream 5 to g_stream[7].entry_hold_q[0]                      -38.3
+
+The setup repair had reached -8.37 ps before the hold cells; the last
+whole route, after the hold and slew repairs, put the long nets across the
+die on other ways, and they came out 100 ps slower with 30 pins over the
+slew limit. Repair on such a net at global route does not hold once the
+net is routed again. The status counters (``tags_in``, ``runs_in``) and the
+core reset need a register stage on their way across the die, in the RTL,
+as the egress registers got here.

@@ -15,6 +15,7 @@ set clock_tree_built 1
 set repair_all_modes 1
 open_stage_corners $build_dir/cts.odb $::env(TOP_SDC) {SS FF} \
   [dict create SS $::env(SLICE_LIB_SS) FF $::env(SLICE_LIB_FF)]
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -58,7 +59,40 @@ report_corner_timing $build_dir/global_route_before_repair.rpt
 # congestion (GRT-0115) and setup at -1,565 ps at the egress input
 # registers (u_egress.in_handle_q[81]), the nets from the column-3 slices'
 # east edges (runs/closure_pass.rst, section 10).
+#
+# The nets from a slice's pin to the top's registers are kept from this
+# repair. On that build it put long-wire repeaters on them (wire7460, a
+# BUFx24, on an egress output of slice (0,3)), which legalising moved up to
+# 142 um, as the rows beside the slices' edges are full: the slice pin then
+# drove 130.6 fF and the repeater had 1,739 ps of slew. Their delay cells for
+# hold go at their loads (hold_at_loads), and the cells that they drive
+# were chosen at the tree stage.
+proc keep_slice_nets {} {
+  global block
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+        break
+      }
+    }
+  }
+  puts "nets from slices to top loads kept from the slew repair: [llength $kept]"
+  return $kept
+}
+proc free_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+set kept_nets [keep_slice_nets]
 repair_design -slew_margin 20 -cap_margin 20
+free_nets $kept_nets
 detailed_placement -max_displacement {3000 600}
 global_route \
   -guide_file $build_dir/route.guide \
@@ -73,42 +107,54 @@ report_worst_slack -min
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# With the egress registers of 685a84f the whole top routes in about two
+# minutes, so every repair below is followed by a whole route and a new
+# estimate; the incremental routes that stood here had not routed the setup
+# repair's changes at all. The estimator keeps a list of the nets that
+# changed since its last estimate, which the placement estimate empties and
+# the global-route estimate does not: after hold_at_loads had edited the
+# database, the next repair stopped on that list (EST-0104, "inconsistent
+# parasitics state"), so a placement estimate goes first.
+proc route_all {report} {
+  global build_dir
+  global_route \
+    -guide_file $build_dir/route.guide \
+    -congestion_iterations 50 \
+    -congestion_report_file $build_dir/$report \
+    -allow_congestion
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+route_all congestion_setup_repair.rpt
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 puts "hold cells before repair: [hold_cell_count]"
 # One delay cell a load in each round, each round routed before the next
-# one reads its timing. Inside an incremental route the estimate cannot be
-# read again (EST-0005), so each round reads it before its route starts,
-# and the first round takes the resizer's own.
+# one reads its timing
 for {set round 0} {$round < 3} {incr round} {
-  if {$round > 0} {
-    estimate_parasitics -global_routing
-  }
-  global_route -start_incremental
   set added [hold_at_loads 10 150 1 none]
-  detailed_placement -max_displacement {3000 600}
-  global_route -end_incremental -allow_congestion
   if {$added == 0} {
     break
   }
+  detailed_placement -max_displacement {3000 600}
+  route_all congestion_hold_loads.rpt
 }
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 puts "hold cells after repair: [hold_cell_count]"
 
 # A delay cell goes in at the driver, ahead of every load that needs delay,
 # and can take a whole long net (hold9483 drove 62.7 fF at 1.5 ns of slew at
 # sign-off, runs/closure_pass.rst, section 7), so slew and capacitance are
-# repaired again behind it
+# repaired again behind it; the nets from slices stay kept
+set kept_nets [keep_slice_nets]
 repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
+free_nets $kept_nets
 detailed_placement -max_displacement {3000 600}
-global_route -end_incremental \
-  -congestion_report_file $build_dir/congestion_repair.rpt \
-  -allow_congestion
 check_placement -verbose
 global_connect
+route_all congestion_repair.rpt
 
-estimate_parasitics -global_routing
 report_corner_timing $build_dir/global_route_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_case_analysis 0 [get_ports {test_mode scan_en}]

@@ -40,6 +40,12 @@ proc hold_at_loads {margin setup_floor rounds parasitics} {
   set loads [slice_driven_loads]
   puts "hold_at_loads: [llength $loads] top load pins on slice-driven nets"
   set added 0
+  # Names go on from the last call's: the tree stage's cells stay in the
+  # database, and a second hold_load_0 would not be created
+  set index 0
+  while {[$block findInst hold_load_$index] ne "NULL"} {
+    incr index
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     if {$parasitics ne "none" || $round > 0} {
       if {$parasitics eq "none"} {
@@ -76,7 +82,8 @@ proc hold_at_loads {margin setup_floor rounds parasitics} {
       set net [$iterm getNet]
       lassign [[$iterm getInst] getLocation] x y
       set cell [expr {$hold < $margin - 25 ? "HB4xp67_ASAP7_75t_R" : "HB2xp67_ASAP7_75t_R"}]
-      set name "hold_load_$added"
+      set name "hold_load_$index"
+      incr index
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED

@@ -48,8 +48,12 @@ slice's worst path from the merger through the grant and address select to
 the SRAM pins; the slice busy bits in STATUS[15:8] (5163087), for the unused
 `stat_busy` port; each bank's own copy of the BIST mux select (bb2423f), for
 the capture and mbist setup miss of one select driving six banks; and the
-flush request registered at ingest (21c9f72), for the top's ingest ready path.
-The first two were reviewed (design review, sections 3 and 4).
+flush request registered at ingest (21c9f72), for the top's ingest ready path;
+and, in the egress FIFO, a registered write enable for each entry and four
+copies of the read selects and bank swap (685a84f), for the east strip's
+setup misses after global route (`runs/closure_pass.rst`, section 11).
+The first two were reviewed (design review, sections 3 and 4); the last
+was run through the top's bench, mutants and coverage, not reviewed.
 
 Closed:
 
