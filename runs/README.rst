@@ -560,3 +560,13 @@ each run that decided something is in the file named in the last column.
      - --
      - --
      - closure_pass.rst
+   * - top, egress registers near their loads (685a84f, flow of a6d84b8)
+     - ses_top
+     - final database (flow extraction; sign-off not finished)
+     - -279.7 (after the repair round); -108.6 at global route
+     - -4.69
+     - -8.7
+     - 0
+     - 0 after the touchup stage
+     - --
+     - closure_pass.rst

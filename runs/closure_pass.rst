@@ -757,6 +757,15 @@ Top bench 16 of 16, mutants 2 of 2 items, coverage 3 of 3
 tags per cycle and seal time 279 cycles, as before. Top synthesis 38,669 to
 39,070 cells, 5,960 to 5,810 um2, registers 10,613 to 10,808.
 
+Keeping the slice-driven nets out of the slew repair alone was tried
+first, on the tree database of section 10 (RTL before 685a84f): 2,772 nets
+kept, 349 slew violations left (392 before), 309 buffers in 263 nets, the
+legaliser's largest move still 141.3 um, and after the whole route again
+-285.45 ps of setup and -40.28 ps of hold (section 10: -289.48 and
+-39.27). The long moves come from other nets; the change stays, since it
+keeps the slices' edges free for their own nets, but it is not what moved
+setup.
+
 A trial split of the east clock region into halves at the middle of the
 slice array, each with its own tap and tree, was stopped at the tree stage:
 the northern tap lies nine repeaters from the clock entry against six for
@@ -800,8 +809,9 @@ to the new content by hand. Then the first repair after the hold rounds
 stopped on EST-0104 ("inconsistent parasitics state"), both inside and
 after incremental routes: the estimator keeps a list of the nets changed
 since its last estimate, the placement estimate empties it and the
-global-route estimate does not (OpenROAD's ``EstimateParasitics.cc``, read
-for this), and ``hold_at_loads`` edits the database directly. The stage
+global-route estimate does not (as read in a public copy of OpenROAD's
+``EstimateParasitics.cc``, which may differ from the installed build), and
+``hold_at_loads`` edits the database directly. The stage
 now routes the whole top after each repair (about two minutes a route with
 this RTL) and estimates for placement before it estimates for global
 route.
@@ -825,3 +835,38 @@ slew limit. Repair on such a net at global route does not hold once the
 net is routed again. The status counters (``tags_in``, ``runs_in``) and the
 core reset need a register stage on their way across the die, in the RTL,
 as the egress registers got here.
+
+The stage went on into detailed routing, with setup 100 ps short in the
+global-route estimate, so that this build reaches a routed database; the
+misses above are the next change, not something the later stages were
+expected to mend. Later stages (``make top-route``, then ``make top-final``
+with ``TOP_CPUS=0-14 ROUTE_THREADS=14``):
+
+.. code-block:: text
+
+    route      1,676 s     8 passes, violations 3,751 after the first, 0 after the last
+    eco        1,813 s     extracted, before repair: worst slack max -70.37  tns -4.38 ns
+                             worst slack min -36.82, 72 electrical violations
+                           138 detoured nets lost their wires and were routed again
+                           slew repair: 271 violations, 134 buffers in 206 nets
+                           setup repair: -29.9 ps left at u_egress.g_stream[7].entry_hold_q[2]
+                             (the stream-7 enable and write_allowed registers, left as they are)
+                           hold repair: 178 endpoints, 178 hold buffers
+                           detailed route of the 1,267 changed and 315 new nets: DRT-1231 at
+                             u_ingest.input_key_q[77]/D, that net's wires taken off, routed again;
+                             439 violations left after the last pass
+                           after repair: worst slack max -279.74  tns -4.69 ns  worst slack min -8.74
+                             59 electrical violations
+    touchup      897 s     every signal net routed again on its guides: 21,828, 4,046, 3,144, 118,
+                             3, 0 violations after its passes
+    final        258 s     extraction of 52,586 nets
+
+After the round, in the flow's extraction at SS, the worst paths were the
+status count from the west strip to the AHB block (``tags_in_high_q[22]``
+to ``tags_in_q[30]``, -279.7 ps, against -62.8 ps before the round: the
+round's own route had left 439 violations, and the net went round them),
+and the reset synchronizer's first stage to the egress output registers
+(-190.1 ps). The first stage reaches those registers only through the
+test-mode bypass of ``ses_reset_sync``, so that path is timed in the flow,
+which leaves ``test_mode`` free, and in the test modes at sign-off, not in
+``func``.

@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed top](runs/ses_top_route.png)
 
-The routed top of the rebuild of section 9 of `runs/closure_pass.rst`, coloured by unit: ingest and router green, egress orange, the
+The routed top of section 11 of `runs/closure_pass.rst` (685a84f, flow of a6d84b8), coloured by unit: ingest and router green, egress orange, the
 eight slices dark grey, fill light grey. The routed slice is in
 `runs/ses_slice_route.png` (presorter blue, merger red, run table purple, queue
 and ingest green, seal monitor yellow, egress orange, banks dark grey).
@@ -30,17 +30,16 @@ by a partial sign-off run only, since global route after hold repair sent
 324 nets round the east edge of the column-3 slices and setup came out at
 -2.15 ns in the flow (section 9 gives the cause and the next build's fix).
 On a new machine (section 10) the slice was built again from its files and
-its whole sign-off run gave the same SIGNOFF PASS and figures; the top was
-built again through its clock tree stage with the flow of 82233c0 (a
-clock trunk of repeated wire, delay cells at the slice-driven loads, the
-denser M7, M8 and M9 grid), which balanced both sides at SS and FF with no
-delay stage and 994 hold cells. Its global route stage stopped on an
-estimator error, after its incremental route had sent the egress inputs
-round the column-3 slices again (setup -1,565 ps); the stage now routes the
-whole top again after its slew repair (a85274a), which took setup to
--289.5 ps with no overflow; that stage did not finish in the session, and
-no top of that flow has reached detailed routing. The layout picture is still that of section
-9.
+its whole sign-off run gave the same SIGNOFF PASS and figures. The top was
+then built from its RTL with 685a84f (egress write enables and read selects
+registered near their loads) and the flow of a6d84b8 through every stage to
+its final database (section 11): global route with no overflow, detailed
+routing with no violation after the touchup stage, and in the flow's
+extraction at SS after the repair round -279.7 ps of setup on the status
+count from the west strip to the AHB block and -8.7 ps of hold. A partial
+sign-off run on that database was started and had not ended at landing, so
+the top's sign-off figures are still those of 44f7f06. The layout picture
+is that of section 11.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -104,14 +103,17 @@ Open:
   straps; the grid with M7 at 5.4 um and M8 and M9 at 6.25 um gave 1.64% and
   1.52% in the grid study (section 8); it is the flow's grid since 82233c0
   and routed globally with no overflow, but no routed top has it yet
-- top global route (section 10): the slew repair puts long-wire
-  repeaters on the nets from the column-3 slices to the egress inputs, which
-  legalising moves off their way (a slice pin then drives 130.6 fF); an
-  incremental route after it detoured 229 nets (-1,565 ps), a whole route
-  again gives -289.5 ps with no overflow; keeping those nets out of the
-  slew repair is the next fix; the east clock region (8,149 registers) arrives
-  about 95 ps after the other regions at SS once routed, which no uniform
-  clock wire model in the placement estimate predicts
+- top of section 11 (685a84f, flow of a6d84b8), flow figures only: the
+  paths across the die miss setup after each whole route, since their long
+  nets take other ways than the ones repaired: the status counts from the
+  ingest unit to the AHB block (-279.7 ps after the repair round, -108.5 ps
+  at global route), the enable synchronizer to the ingest ready register,
+  and the stream-7 FIFO enables (-29.9 ps); they need a register stage
+  placed across the die; the clock regions are fed from the clock entry
+  apart, so a path between two regions shares almost no clock path and
+  loses to the derates on both sides (by reasoning about 5% of some 700 ps
+  each, not measured); a split of the east region was tried and
+  dropped (37 delay buffers)
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
 - CI took 1,443 s on the last landed run, against an aim of 20 minutes
