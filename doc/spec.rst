@@ -414,6 +414,18 @@ drove 134 read terms (the swap 268 multiplexers), and those paths missed by
 62.7 ps at SS after the clock tree. Both are in runs/closure_pass.rst,
 section 10; the change adds 195 registers (10,613 to 10,808 in synthesis).
 
+The next write position (``write_allowed_q``, and with it each entry's
+enable) is computed from the fill after the cycle's push, without the pops of
+that cycle. Counted with the pops, the path ran from the entry words through
+the arbiter, the grant and the fill count into the enables of the six entries,
+and missed setup by 96.2 ps at SS on the final database of the build of
+685a84f (runs/closure_pass.rst, section 12). Without them, a FIFO that is full
+at a pop keeps its enables low for one more cycle. No word can arrive in that
+cycle: a full FIFO holds all six of its stream's credits, so the slice sent
+nothing in the cycle before, and the pop's credit leaves through
+``stream_credit_q`` a cycle after the pop. Credits and throughput are
+unchanged.
+
 6 Budgets
 =========
 

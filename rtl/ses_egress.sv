@@ -176,6 +176,7 @@ module ses_egress
     logic [STREAM_ENTRIES-1:0] write_position_next;
     logic [2:0]                count_next;
     logic [STREAM_ENTRIES-1:0] write_allowed_next;
+    logic [2:0]                fill_after_push;
 
     // write_allowed_q is the write position while the FIFO is not full, and
     // zero while it is full, kept a cycle ahead from the next pointer and
@@ -219,8 +220,17 @@ module ses_egress
     // more inverters in synthesis).
     logic [STREAM_ENTRIES-1:0] entry_hold_q;
 
+    // The full compare counts the push but not the pops of the same cycle,
+    // so that no path runs from the FIFO words through the arbiter and the
+    // grant into the write enables: that path missed setup by 96.2 ps at SS
+    // on the final database of the build of 685a84f (runs/closure_pass.rst,
+    // section 12). After a pop from a full FIFO the enable stays low for one
+    // cycle, and no word can arrive in that cycle: the FIFO then holds all
+    // of the stream's credits, so the slice sent nothing in the cycle before,
+    // and the pop's credit leaves through stream_credit_q a cycle later.
+    assign fill_after_push    = count_q[s] + 3'(push[s]);
     assign write_allowed_next = !stream_rst_n[s] ? STREAM_ENTRIES'(1) :
-                                (count_next != 3'(STREAM_ENTRIES)) ? write_position_next : '0;
+                                (fill_after_push != 3'(STREAM_ENTRIES)) ? write_position_next : '0;
 
     always_ff @(posedge clk) begin
       entry_hold_q <= ~({STREAM_ENTRIES{stream_valid[s]}} & write_allowed_next);
