@@ -188,6 +188,29 @@ dict for {region tap} $region_taps {
   puts "clock region $region: [llength $points] repeaters to its tap"
 }
 
+# The tree builder hangs dummy loads (clkload*, a BUFx4 with no output) on
+# some leaves to even their loads. A leaf with one is no leaf to
+# split_long_leaves and sinks_to_leaves, which look for buffers among a net's
+# loads, so the south and channel regions kept leaves of 17 sinks over up to
+# 215 um (22 leaves over 60 um in the tree of febd3d5). In the sign-off run
+# on the final database of 685a84f (runs/closure_pass.rst, section 12), 97
+# clock pins stood over the 60 ps slew limit at TT: 154.8 ps at
+# u_ingest.g_entry[1].key_q[90], which the tree builder left on a net above
+# its leaves, and 133.6 ps at u_ahb_regs.slice_busy_q[7] on a leaf of 207 um.
+# The dummy loads come off, registers left between levels move to the
+# nearest leaf of their net, and the leaves are split, all before the regions
+# are balanced, so that the balance sees the split leaves.
+set dummy_loads 0
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummy_loads
+  }
+}
+puts "clock dummy loads removed: $dummy_loads"
+sinks_to_leaves $block
+split_long_leaves $block 50
+
 # A BUFx4 between an input pin and the net that drove it
 proc delay_ahead {input name x y} {
   insert_clock_buffer BUFx4_ASAP7_75t_R $name $x $y [$input getNet] [list $input]
@@ -323,7 +346,6 @@ while {[llength $mux_registers] > 0} {
   incr mux_delay
 }
 unset_case_analysis [get_ports test_mode]
-split_long_leaves $block 50
 
 # ----------------------------------------------------------------------------
 # Slice trunk

@@ -174,8 +174,152 @@ proc eco_edits_before_routing {} {
   puts "eco: [llength $::eco_detoured_nets] detoured nets lost their wires"
 }
 
+# ----------------------------------------------------------------------------
+# Test clock mux and AHB ports in the test modes
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the AHB registers behind the test clock mux to the
+# tapped registers with BUFx4 stages ahead of the mux, on the placement
+# estimate. On the build of 685a84f that estimate put the tapped registers at
+# 877.0 ps and the AHB registers at 890.2 ps (SS); routed and extracted they
+# stood at 684.8 and 726.4 ps, since the estimate slows the long tapped trees
+# more than the mux's short chain. In the sign-off run on that final database
+# (runs/closure_pass.rst, section 12) the AHB registers, in the test modes,
+# were clocked 138.6 ps after the reference register of the port budgets at
+# SS, and two classes failed there that the flow had never timed: hold in
+# shift and capture from the AHB inputs (-49.3 ps, ahb_haddr[8] to
+# u_ahb_regs.address_q[6], 15 endpoints) and setup to the AHB outputs in
+# capture (-166.1 ps, ahb_hrdata[15], 34 endpoints). With the routed
+# extraction, the round takes stages off the end of the mux's delay chain
+# until the AHB registers' mean arrival with the mux held on clk is within
+# half a stage of the tapped registers', as the tree stage intended (one
+# stage on that database); the port paths are then repaired as below.
+proc mux_register_pins {} {
+  set block [ord::get_db_block]
+  set root [$block findNet ahb_clk]
+  if {$root eq "NULL"} {
+    error "net ahb_clk behind the test clock mux is not found"
+  }
+  set pins {}
+  set nets [list $root]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" \
+              && ![dict exists $seen [[$output getNet] getName]]} {
+            dict set seen [[$output getNet] getName] 1
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clock arrival at any of [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc rebalance_test_mux {} {
+  set block [ord::get_db_block]
+  set mux_pins [mux_register_pins]
+  set mux [dict create]
+  foreach name $mux_pins {
+    dict set mux $name 1
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  set tapped_pins {}
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set name [get_full_name $pin]
+    if {![dict exists $mux $name] &&
+        [get_property [get_cells -of_objects $pin] ref_name] ne "ses_slice"} {
+      lappend tapped_pins $name
+    }
+  }
+  set mux_mean [mean_pin_arrival $mux_pins]
+  set tapped_mean [mean_pin_arrival $tapped_pins]
+  unset_case_analysis [get_ports test_mode]
+  set stages 0
+  while {[$block findInst clock_mux_delay_$stages] ne "NULL"} {
+    incr stages
+  }
+  # A stage takes 33 ps at SS
+  set remove [expr {min($stages, max(0, int(($mux_mean - $tapped_mean) / 33.0 + 0.5)))}]
+  puts [format "eco: test clock mux: %d AHB registers at %.1f ps, %d tapped registers at %.1f ps; %d of %d delay stages taken off" \
+    [llength $mux_pins] $mux_mean [llength $tapped_pins] $tapped_mean $remove $stages]
+  for {set index [expr {$stages - 1}]} {$index >= $stages - $remove} {incr index -1} {
+    set inst [$block findInst clock_mux_delay_$index]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# The flow's session cuts the AHB ports from clk, since their hclk budgets
+# cannot pair with clk captures (constraints/ses_top_common.sdc). The round
+# times them on clk too, with the test modes' budgets (0.4 of the clk
+# period against the mean clk arrival, as the capture and shift files set
+# them), so that its setup and hold repairs see the paths above; hclk
+# delays stay paired with hclk only.
+proc time_ahb_ports_on_clk {} {
+  set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*
+                              hresetn}]
+  set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+  set budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+  set reference [at_mean_arrival clk]
+  unset_path_exceptions -from $ahb_inputs -to [get_clocks clk]
+  unset_path_exceptions -from [get_clocks clk] -to $ahb_outputs
+  set_input_delay  {*}$reference -add_delay -max $budget $ahb_inputs
+  set_input_delay  {*}$reference -add_delay -min 0 $ahb_inputs
+  set_output_delay {*}$reference -add_delay -max $budget $ahb_outputs
+  set_output_delay {*}$reference -add_delay -min 0 $ahb_outputs
+  set_false_path -from [get_clocks hclk] -through $ahb_inputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $ahb_inputs -to [get_clocks hclk]
+  set_false_path -from [get_clocks hclk] -through $ahb_outputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $ahb_outputs -to [get_clocks hclk]
+  puts "eco: AHB ports timed on clk with a budget of $budget ps against {$reference}"
+}
+
 proc eco_edits {} {
   set block [ord::get_db_block]
+  rebalance_test_mux
+  time_ahb_ports_on_clk
   set held 0
   foreach name $::eco_merged_nets {
     set net [$block findNet $name]
@@ -223,6 +367,81 @@ proc eco_edits {} {
 # again after it, which buffers such a net behind the cell.
 proc eco_after_hold {} {
   repair_design -slew_margin 20 -cap_margin 20
+  size_new_buffers
+}
+
+# The round's repairs read the routed nets' extraction, but a net that they
+# make has no parasitics (EST-0027: wire load models, of which the kit has
+# none), so each new buffer is sized as if it drove no wire. In the build of
+# 685a84f the round's slew repair put wire5111, a BUFx2, at the channel
+# between the slice rows; routed, it drove 55.1 fF across slice (0,2) to
+# u_ahb_regs.tags_in_q[30] with a 356.6 ps slew, and the path went from
+# -62.8 ps before the round to -279.7 ps after it. wire5124, another BUFx2,
+# drove 39.1 fF on the core reset to the egress output registers
+# (runs/closure_pass.rst, section 12). Before legalising, each buffer that
+# the round added is therefore sized by the span of the net it drives
+# (wire5111's net spans 184 um: about 0.3 fF a micron with its pin).
+proc size_new_buffers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  set seen 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $::masters_before [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^BUFx([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive f vt]} {
+      continue
+    }
+    incr seen
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span >= 150} {
+      set target 16
+    } elseif {$span >= 80} {
+      set target 12
+    } elseif {$span >= 25} {
+      set target 6
+    } else {
+      continue
+    }
+    if {$drive >= $target} {
+      continue
+    }
+    set master [$db findMaster "BUFx${target}f_ASAP7_75t_$vt"]
+    if {$master eq "NULL"} {
+      error "no BUFx${target}f_ASAP7_75t_$vt for [$inst getName]"
+    }
+    puts [format "eco: %s %s drives %.1f um of net span, now %s" \
+      [$inst getName] [[$inst getMaster] getName] $span [$master getName]]
+    $inst swapMaster $master
+    incr resized
+  }
+  puts "eco: $resized of the round's $seen new buffers sized up for the span they drive"
 }
 
 set eco_reroute changed

@@ -137,7 +137,15 @@ puts [format "egress fence from x %.2f um, y %.2f um: %d cells" \
 # which drew its first stage 440 um from the input register that feeds it
 # (-77 ps). It stays in the west strip, in two columns either side of the
 # strip's middle, so that only the plain register path to the snapshot is
-# long.
+# long. That path, from u_ingest.tags_in_high_q to u_ahb_regs.tags_in_q,
+# still crossed the die in one cycle: its arrival register, left free, stood
+# at x = 387.7 um beside the snapshot, about 470 um of wire from the west
+# count, and the path missed setup by 201.6 ps at SS on the final database
+# of the build of 685a84f (runs/closure_pass.rst, section 12). The arrival
+# registers therefore stand halfway, in the south strip between the west
+# strip's middle and the die's middle, so that the count's path to them and
+# their path on to the snapshot and the busy compare each take half the
+# length. The registers and the cycles are as before; only their place moves.
 proc anchor_registers {pattern x y} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -165,6 +173,9 @@ set west_middle [expr {([$core xMin] + $slice_x0 - $slice_halo) / 2}]
 set count_y     [expr {$slice_y0 + 80 * [$block getDbUnitsPerMicron]}]
 anchor_registers u_ingest.taken_count_q* [expr {$west_middle - 1000}] $count_y
 anchor_registers u_ingest.tags_in_* [expr {$west_middle + 1000}] $count_y
+anchor_registers u_ahb_regs.tags_in_q* \
+  [expr {($west_middle + ([$core xMin] + [$core xMax]) / 2) / 2}] \
+  [expr {[$core yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # ----------------------------------------------------------------------------
 # Global placement
