@@ -570,3 +570,23 @@ each run that decided something is in the file named in the last column.
      - 0 after the touchup stage
      - --
      - closure_pass.rst
+   * - top, section 11's sign-off run (685a84f, flow of a6d84b8)
+     - ses_top
+     - partial sign-off (slack, clocks, electrical, routing, macros, ir)
+     - -279.7 (func SS)
+     - -4.17
+     - -49.3 (shift SS)
+     - 0
+     - 0 (routing passes)
+     - --
+     - closure_pass.rst
+   * - top, FIFO enables without the cycle's pops, AHB count registers halfway, split leaves, sized round buffers (febd3d5, flow of 546a0f9)
+     - ses_top
+     - partial sign-off (slack, clocks, electrical, routing, macros, ir)
+     - -46.9 (func SS); -79.8 output setup in capture
+     - -0.053 (func SS)
+     - -38.6 (FF)
+     - 0
+     - 0 (routing passes)
+     - --
+     - closure_pass.rst

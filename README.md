@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed top](runs/ses_top_route.png)
 
-The routed top of section 11 of `runs/closure_pass.rst` (685a84f, flow of a6d84b8), coloured by unit: ingest and router green, egress orange, the
+The routed top of section 12 of `runs/closure_pass.rst` (febd3d5, flow of 546a0f9), coloured by unit: ingest and router green, egress orange, the
 eight slices dark grey, fill light grey. The routed slice is in
 `runs/ses_slice_route.png` (presorter blue, merger red, run table purple, queue
 and ingest green, seal monitor yellow, egress orange, banks dark grey).
@@ -30,16 +30,16 @@ by a partial sign-off run only, since global route after hold repair sent
 324 nets round the east edge of the column-3 slices and setup came out at
 -2.15 ns in the flow (section 9 gives the cause and the next build's fix).
 On a new machine (section 10) the slice was built again from its files and
-its whole sign-off run gave the same SIGNOFF PASS and figures. The top was
-then built from its RTL with 685a84f (egress write enables and read selects
-registered near their loads) and the flow of a6d84b8 through every stage to
-its final database (section 11): global route with no overflow, detailed
-routing with no violation after the touchup stage, and in the flow's
-extraction at SS after the repair round -279.7 ps of setup on the status
-count from the west strip to the AHB block and -8.7 ps of hold. A partial
-sign-off run on that database was started and had not ended at landing, so
-the top's sign-off figures are still those of 44f7f06. The layout picture
-is that of section 11.
+its whole sign-off run gave the same SIGNOFF PASS and figures. The top's
+latest figures come from a partial sign-off run (slack, clocks, electrical,
+routing, macros, ir) on the top built from the RTL of febd3d5 with the flow
+of 546a0f9 (`runs/closure_pass.rst`, section 12): macros and routing pass,
+clock pin slew passes (38.4 ps at TT), VDD drop passes (1.64%); setup misses
+by 46.9 ps at SS on 2 endpoints (the enable synchronizer to the ingest ready
+register), hold by 38.6 ps at FF (191 endpoints, router to slice (0,0)),
+30 pins miss the slew limit, port skew is 66.6 ps against 45.45, and VSS
+drops 4.60% on one channel rail. drc, lvs and the other checks were not run
+on that build. The layout picture is that of section 12.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -50,9 +50,12 @@ the capture and mbist setup miss of one select driving six banks; and the
 flush request registered at ingest (21c9f72), for the top's ingest ready path;
 and, in the egress FIFO, a registered write enable for each entry and four
 copies of the read selects and bank swap (685a84f), for the east strip's
-setup misses after global route (`runs/closure_pass.rst`, section 11).
+setup misses after global route (`runs/closure_pass.rst`, section 11), and
+the FIFO's next write position computed without the cycle's pops
+(febd3d5), for the path from the FIFO words through the arbiter into the
+enables (section 12).
 The first two were reviewed (design review, sections 3 and 4); the last
-was run through the top's bench, mutants and coverage, not reviewed.
+two were run through the top's bench, mutants and coverage, not reviewed.
 
 Closed:
 
@@ -80,6 +83,9 @@ Closed:
   of the final one, and routes the whole slice again on its guides
 - scan: eight chains in each slice and eight top chains with lockup latches;
   chain files generated from each level's netlist (`make scan-chains`)
+- top of febd3d5 with the flow of 546a0f9, partial sign-off run: macros,
+  routing (no router violation) and the clock pin slew (38.4 ps at TT) pass,
+  and so does the VDD drop (1.64%) (`runs/closure_pass.rst`, section 12)
 - hand-off views by `make handoff`; `make signoff` runs every level and own
   check and fails at the end naming the parts that failed
 
@@ -99,24 +105,20 @@ Open:
   -11.1 ps, but setup -2.15 ns at the egress inputs from column 3 (delay
   cells for FF hold, from a tree balanced at SS, crowd global route into
   detours); port skew 70.6 ps, clock pin slew 103.1 ps
-- top drop: the check feeds each slice's current at the middle of its pin
-  straps; the grid with M7 at 5.4 um and M8 and M9 at 6.25 um gave 1.64% and
-  1.52% in the grid study (section 8); it is the flow's grid since 82233c0
-  and routed globally with no overflow, but no routed top has it yet
-- top of section 11 (685a84f, flow of a6d84b8), flow figures only: the
-  paths across the die miss setup after each whole route, since their long
-  nets take other ways than the ones repaired: the status counts from the
-  ingest unit to the AHB block (-279.7 ps after the repair round, -108.5 ps
-  at global route), the enable synchronizer to the ingest ready register,
-  and the stream-7 FIFO enables (-29.9 ps); they need a register stage
-  placed across the die; the clock regions are fed from the clock entry
-  apart, so a path between two regions shares almost no clock path and
-  loses to the derates on both sides (by reasoning about 5% of some 700 ps
-  each, not measured); a split of the east region was tried and
-  dropped (37 delay buffers)
+- top of section 12 (febd3d5, flow of 546a0f9), partial sign-off run:
+  setup -46.9 ps at SS (the enable synchronizer in the south strip to the
+  ingest ready register, across the die in one cycle), output setup -2.2 ps
+  (egress_key) and -79.8 ps in capture (AHB read data: the repair round's
+  setup repair holds test_mode at 0), hold -38.6 ps at FF (191 endpoints,
+  router broadcast to slice (0,0)), -27.2 ps at SS (egress_credit) and
+  -20.7 ps at TT (ingest inputs); 30 slew misses on the slices' status nets
+  that cross a slice on M7 to the AHB block; port skew 66.6 ps (split clock
+  leaves hang on the level above, which then drove up to 28 leaf buffers);
+  VSS drop 4.60% on the channel's bottom VSS rail, which has 27 via stacks
+  to M5 against 239 on the other channel rails; drc and lvs not run on it
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
-- CI took 1,443 s on the last landed run, against an aim of 20 minutes
+- CI took 1,522 s on the last landed run, against an aim of 20 minutes
 
 ## Targets and results
 
@@ -137,7 +139,7 @@ are estimates.
 | Slice global route overflow | none | 0 | `runs/outline_pass.rst`, 5163087 |
 | Slice detailed route markers | none | 0 after six passes; routing, drc and lvs find nothing | `runs/outline_pass.rst`, 5163087 |
 | Top global route overflow | none | 0 (fifty iterations, on the slice's tenth-run views) | `runs/closure_pass.rst`, section 5, b12b83e |
-| Top detailed route violations | none | 12 after the touchup stage's eight passes (10 spacing, 2 shorts; 13,717 after the repair round) | `runs/closure_pass.rst`, section 7, 44f7f06 |
+| Top detailed route violations | none | 0 after the touchup stage (687 after the repair round); sign-off routing passes | `runs/closure_pass.rst`, section 12, febd3d5 and 546a0f9 |
 | Stitching wirelength | at most 5% | 2.85% slice, 3.61% top (routed wire) | `make scan-wirelength`, c981203 |
 | BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); not measured on the routed netlists of c981203 (tool error) | `doc/physical_checks.rst` |
 | Slice cells | planned 24,000, limit 48,000 | 42,218 after synthesis (37,830 logic cells); routed cell area 8,912.7 um2 | `runs/eco_pass.rst`, eighth run |
@@ -149,9 +151,10 @@ are estimates.
 | Channels between slices | at most 12 um | 4.32 um vertical, 11.88 um between rows | top floorplan stage, 5163087 |
 | Macro-free band in the slice | at least 30 um | 61.2 um | `make check-floorplan`, 5163087 |
 | Slice routed setup / hold | met | +0.18 ps at SS / +5.0 ps at FF, every mode | `runs/closure_pass.rst`, twelfth run, 44f7f06 |
+| Top routed setup / hold | met | -46.9 ps at SS (2 endpoints) / -38.6 ps at FF (191 endpoints); clock pin slew 38.4 ps, port skew 66.6 ps | `runs/closure_pass.rst`, section 12, febd3d5 and 546a0f9 |
 | Slice slew | at most 320 ps | no pin over | `runs/eco_pass.rst`, seventh and eighth runs |
-| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (twelfth run); top 3.35% of VDD (44f7f06); estimates | `runs/closure_pass.rst`, sections 6 and 7 |
-| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS (twelfth run); top: SIGNOFF FAIL, 20 pass | `runs/closure_pass.rst`, sections 6 and 7, 44f7f06 |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (twelfth run); top VDD 1.64%, VSS 4.60% on one channel rail, 1.52% elsewhere (febd3d5, flow of 546a0f9); estimates | `runs/closure_pass.rst`, sections 6 and 12 |
+| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS (twelfth run); top: whole run SIGNOFF FAIL, 20 pass (44f7f06); partial run of febd3d5: macros and routing pass, slack, clocks, electrical and ir open | `runs/closure_pass.rst`, sections 6, 7 and 12 |
 
 ## Build and test
 
