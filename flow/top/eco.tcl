@@ -85,6 +85,32 @@ proc slice_to_slice_chains {} {
 # again. Once the global route has started, each of them has a load pin taken
 # off and put back, so that the router counts it as changed and gives it
 # new guides.
+# Half perimeter of the box round a net's pins, in database units, or -1
+# for a net with fewer than two placed pins
+proc net_pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return -1
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set ::eco_merged_nets {}
 set ::eco_detoured_nets {}
 
@@ -145,27 +171,10 @@ proc eco_edits_before_routing {} {
       set box [$guide getBox]
       set length [expr {$length + max([$box dx], [$box dy])}]
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lassign [$bterm getFirstPinLocation] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs] < 2} {
+    set span [net_pin_span $net]
+    if {$span < 0} {
       continue
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$length > 2 * $span + 50 * [$block getDbUnitsPerMicron]} {
       odb::dbWire_destroy [$net getWire]
       lappend ::eco_detoured_nets [$net getName]
@@ -399,27 +408,11 @@ proc size_new_buffers {} {
     if {$net eq "NULL"} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lassign [$bterm getFirstPinLocation] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs] < 2} {
+    set span [net_pin_span $net]
+    if {$span < 0} {
       continue
     }
-    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set span [expr {double($span) / $dbu}]
     if {$span >= 150} {
       set target 16
     } elseif {$span >= 80} {
