@@ -24,7 +24,7 @@ FLOW_COMMON := flow/common.tcl
 
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
            SLICE_LEF=$(TOP_SLICE_VIEWS)/ses_slice.lef SLICE_LIB_SS=$(TOP_SLICE_VIEWS)/ses_slice_SS.lib \
-           SLICE_LIB_FF=$(TOP_SLICE_VIEWS)/ses_slice_FF.lib \
+           SLICE_LIB_TT=$(TOP_SLICE_VIEWS)/ses_slice_TT.lib SLICE_LIB_FF=$(TOP_SLICE_VIEWS)/ses_slice_FF.lib \
            SLICE_LATENCY_SS=$(TOP_SLICE_VIEWS)/ses_slice_latency_SS.txt \
            SLICE_LATENCY_FF=$(TOP_SLICE_VIEWS)/ses_slice_latency_FF.txt
 TOP_RUN  = cd . && $(TOP_ENV) /usr/bin/time -f "top $(1) wall %e s" \
@@ -106,7 +106,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	@$(call TOP_RUN,cts)
 
 $(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/cts.stamp flow/top/global_route.tcl flow/top/hold_loads.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOP_BUILD)/cts.stamp flow/top/global_route.tcl flow/top/hold_loads.tcl flow/top/route_gaps.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.stamp
 	@$(call TOP_RUN,global_route)
@@ -119,14 +119,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 
 # Repair round on the routed database, the last stage before the final one
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/route.stamp flow/top/eco.tcl flow/eco.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOP_BUILD)/route.stamp flow/top/eco.tcl flow/top/route_gaps.tcl flow/eco.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	@$(call TOP_RUN,eco)
 
 # Detailed routing again on the repair round's database
 $(TOP_BUILD)/touchup.stamp: $(TOP_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/eco.stamp flow/top/touchup.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(TOP_BUILD)/eco.stamp flow/top/touchup.tcl flow/top/route_gaps.tcl flow/corners.tcl $(TOP_SDCS) $(FLOW_COMMON)
 
 $(TOP_BUILD)/touchup.odb: $(TOP_BUILD)/touchup.stamp
 	@$(call TOP_RUN,touchup)

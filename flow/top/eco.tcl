@@ -10,6 +10,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
+source [file join [file dirname [info script]] route_gaps.tcl]
 
 set build_dir $::env(TOP_BUILD)
 
@@ -116,6 +117,9 @@ set ::eco_detoured_nets {}
 
 proc eco_edits_before_routing {} {
   set block [ord::get_db_block]
+  # The round's global route keeps long wires out of the gaps between the
+  # slice columns, as the global routing stage does (route_gaps.tcl)
+  block_slice_gaps
   set removed {}
   set drivers {}
   foreach chain [slice_to_slice_chains] {
@@ -325,10 +329,164 @@ proc time_ahb_ports_on_clk {} {
   puts "eco: AHB ports timed on clk with a budget of $budget ps against {$reference}"
 }
 
+# Port registers whose clock lies far from the mean of clk's registers
+# break sign-off's port skew limit (5% of the period, 45.45 ps), and their
+# port paths' budgets, which count from a register at that mean. In the
+# sign-off run on the final database of 546a0f9 (runs/closure_pass.rst,
+# section 12) ten ingest handle registers at the west end of the channel
+# between the slice rows, on leaves of the channel region's tree, were
+# clocked 49.0 to 66.6 ps after the mean at SS, and their inputs missed hold
+# at TT by up to 20.7 ps; the west region's leaves 17.7 to 27.7 um away lay
+# 23 to 38 ps before it. Each port register of the ingest and egress ports
+# clocked more than limit_ps from the mean at SS or FF, on the round's
+# extraction, moves to the nearest leaf within reach_um whose registers lie
+# within target_ps of the mean at both corners (a dry run of this procedure
+# on that final database moved all ten). The port registers are found as
+# sign-off counts them: the ends of the paths from those inputs and the
+# starts of the paths to those outputs (533 on that database). The round's
+# setup and hold repairs follow.
+proc rehang_skewed_port_registers {limit_ps target_ps reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [::clock_arrival::measure clk] name latencies means
+  set corners [dict keys $means]
+  set ports [get_ports {ingest_* egress_*}]
+  set port_cells [dict create]
+  foreach path [find_timing_paths -path_delay max -from [get_ports $ports -filter "direction == input"] \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName] 1
+  }
+  foreach path [find_timing_paths -path_delay max -to [get_ports $ports -filter "direction == output"] \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    dict set port_cells [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName] 1
+  }
+  puts "eco: [dict size $port_cells] port registers"
+  # Latency of each register clock pin by its name, in ps
+  set latency [dict create]
+  dict for {pin values} $latencies {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    dict set latency "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      [dict map {corner seconds} $values {expr {$seconds * 1e12}}]
+  }
+  set mean [dict map {corner seconds} $means {expr {$seconds * 1e12}}]
+  # Leaves: clock nets driven by a buffer whose loads are all register clock pins
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sums [dict create]
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $latency $pin_name]} {
+        set leaf 0
+        break
+      }
+      foreach corner $corners {
+        set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$sum + [dict get $latency $pin_name $corner]}]
+      }
+      incr count
+    }
+    if {!$leaf || $count == 0 || $count >= 24} {
+      continue
+    }
+    set fits 1
+    foreach corner $corners {
+      if {abs([dict get $sums $corner] / $count - [dict get $mean $corner]) > $target_ps} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  set moved 0
+  set skewed 0
+  dict for {pin_name values} $latency {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    if {![dict exists $port_cells $inst_name]} {
+      continue
+    }
+    set off 0.0
+    foreach corner $corners {
+      set d [expr {[dict get $values $corner] - [dict get $mean $corner]}]
+      if {abs($d) > abs($off)} {
+        set off $d
+      }
+    }
+    if {abs($off) <= $limit_ps} {
+      continue
+    }
+    incr skewed
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_distance [expr {$reach_um * $dbu}]
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance && $net ne [$iterm getNet]} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      puts [format "eco: port register %s clocked %+.1f ps from the mean, no leaf within %s um" $inst_name $off $reach_um]
+      continue
+    }
+    puts [format "eco: port register %s clocked %+.1f ps from the mean, moved from %s to %s (%.1f um)" \
+      $inst_name $off [[$iterm getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+  puts "eco: $skewed port registers clocked over $limit_ps ps from the mean, $moved moved to another leaf"
+}
+
+# The round's setup repair holds test_mode at 0, so the AHB registers run on
+# hclk there and the clk budgets of the AHB ports meet no path. In the
+# sign-off run on the final database of 546a0f9 (runs/closure_pass.rst,
+# section 12) the AHB outputs then missed setup in capture by 79.8 ps
+# (u_ahb_regs.address_q[4] to ahb_hrdata[11], 35 endpoints) while func
+# passed. Setup is therefore repaired once in capture too, with the AHB
+# registers on clk behind the test clock mux, ahead of the round's own
+# repairs, so that its hold repair sees what this one changed. Its margin
+# is the round's.
+proc repair_capture_setup {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: capture setup before its repair"
+  report_worst_slack -max
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  report_worst_slack -max
+  unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
 proc eco_edits {} {
   set block [ord::get_db_block]
   rebalance_test_mux
   time_ahb_ports_on_clk
+  rehang_skewed_port_registers 40 35 60
+  repair_capture_setup
   set held 0
   foreach name $::eco_merged_nets {
     set net [$block findNet $name]

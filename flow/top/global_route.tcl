@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
 source [file join [file dirname [info script]] hold_loads.tcl]
+source [file join [file dirname [info script]] route_gaps.tcl]
 
 set build_dir $::env(TOP_BUILD)
 
@@ -29,6 +30,7 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.25
+block_slice_gaps
 
 # The top cannot route over a slice: in the pass without rows between the
 # slice columns, every one of the 1,541 overflow regions of ten congestion

@@ -64,8 +64,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A slice brings its supply up on M6 straps, which the M7 straps cross. The
 # via arrays are spread, because the kit's V6 spacing is wider than the
 # default array.
+# The grid's halo round a slice is 0.27 um at its north and south edges,
+# half the rows' 0.54 um. With 0.54 the M5 straps of the channel between the
+# slice rows ended on the centre line of the channel's outer VSS rails
+# (y = 164.70 and 175.50 um), which then took M2 to M5 via stacks only at the
+# 27 straps between the slices, against 239 on every other rail; in the
+# sign-off run on the final database of 546a0f9 (runs/closure_pass.rst,
+# section 12) VSS dropped 4.60% on the lower one, and 1.52% or less
+# elsewhere. With 0.27 the straps pass both rails, which then take 239 via
+# stacks each, like the other rails (counted on the grid stage's database
+# of this change).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells ses_slice \
-  -halo {0.54 0.54 0.54 0.54}
+  -halo {0.54 0.27 0.54 0.27}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
