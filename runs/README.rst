@@ -590,3 +590,13 @@ each run that decided something is in the file named in the last column.
      - 0 (routing passes)
      - --
      - closure_pass.rst
+   * - top, grid halo, gap blockages, port-register moves, capture repair, hold on the routed extraction (febd3d5, flow of 20c92ec)
+     - ses_top
+     - whole sign-off run (SIGNOFF FAIL: slack, clocks, electrical, levels, record)
+     - -8.4 (func SS); -19.5 (capture SS)
+     - -0.019 (capture SS)
+     - -22.7 (SS)
+     - 0
+     - 0 (routing and drc pass)
+     - 7,555
+     - closure_pass.rst

@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed top](runs/ses_top_route.png)
 
-The routed top of section 12 of `runs/closure_pass.rst` (febd3d5, flow of 546a0f9), coloured by unit: ingest and router green, egress orange, the
+The routed top of section 13 of `runs/closure_pass.rst` (febd3d5, flow of 20c92ec), coloured by unit: ingest and router green, egress orange, the
 eight slices dark grey, fill light grey. The routed slice is in
 `runs/ses_slice_route.png` (presorter blue, merger red, run table purple, queue
 and ingest green, seal monitor yellow, egress orange, banks dark grey).
@@ -21,25 +21,20 @@ and ingest green, seal monitor yellow, egress orange, banks dark grey).
 The design is not signed off. Every miss stands in `signoff/pending` with its
 best figure. The slice is signed off: its twelfth run (`runs/closure_pass.rst`,
 section 6; flow of 44f7f06) gave SIGNOFF PASS in a whole `signoff run
---record`, and its figures are in `runs/signoff.csv`. The top's whole-run
-figures come from the top of 44f7f06 (section 7), which fails: 20 checks
-pass, macros fails, and slack, clocks, electrical, ir, lvs, routing and
-record are open. The top was rebuilt from its floorplan on the final slice
-views with the flow of f9a62ea to 53369af (section 9); that build is judged
-by a partial sign-off run only, since global route after hold repair sent
-324 nets round the east edge of the column-3 slices and setup came out at
--2.15 ns in the flow (section 9 gives the cause and the next build's fix).
+--record`, and its figures are in `runs/signoff.csv`. Earlier top builds and their runs (sections 7 to 12) are kept in the
+record; the figures below are the newest.
 On a new machine (section 10) the slice was built again from its files and
 its whole sign-off run gave the same SIGNOFF PASS and figures. The top's
-latest figures come from a partial sign-off run (slack, clocks, electrical,
-routing, macros, ir) on the top built from the RTL of febd3d5 with the flow
-of 546a0f9 (`runs/closure_pass.rst`, section 12): macros and routing pass,
-clock pin slew passes (38.4 ps at TT), VDD drop passes (1.64%); setup misses
-by 46.9 ps at SS on 2 endpoints (the enable synchronizer to the ingest ready
-register), hold by 38.6 ps at FF (191 endpoints, router to slice (0,0)),
-30 pins miss the slew limit, port skew is 66.6 ps against 45.45, and VSS
-drops 4.60% on one channel rail. drc, lvs and the other checks were not run
-on that build. The layout picture is that of section 12.
+latest figures come from a whole sign-off run on the top built from the RTL
+of febd3d5 with the flow of 20c92ec (`runs/closure_pass.rst`, section 13):
+23 checks pass, among them drc, routing, macros, grid and power; lvs and ir
+pass in every item and fail only on their pending rows, which are now
+removed; setup misses by 8.4 ps at SS in func and 19.5 ps in capture (one
+endpoint each, the ingest ready register), hold by 22.7 ps at SS (one
+input, egress_credit), 20 pins miss the slew limit at SS, port skew misses
+by 0.3 ps in capture at FF, and the levels check fails because the slice's
+last whole run predates the `ses_egress` change. The layout picture is that
+of section 13.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -83,42 +78,30 @@ Closed:
   of the final one, and routes the whole slice again on its guides
 - scan: eight chains in each slice and eight top chains with lockup latches;
   chain files generated from each level's netlist (`make scan-chains`)
-- top of febd3d5 with the flow of 546a0f9, partial sign-off run: macros,
-  routing (no router violation) and the clock pin slew (38.4 ps at TT) pass,
-  and so does the VDD drop (1.64%) (`runs/closure_pass.rst`, section 12)
+- top of febd3d5 with the flow of 20c92ec, whole sign-off run: drc,
+  routing (no router violation), macros, grid, power, the clock pin slew
+  (38.9 ps) and both drops (VDD 1.64%, VSS 1.52%) pass, and lvs passes in
+  every item (`runs/closure_pass.rst`, section 13)
 - hand-off views by `make handoff`; `make signoff` runs every level and own
   check and fails at the end naming the parts that failed
 
 Open:
 
-- top, whole run of 44f7f06: setup -592.1 ps at SS (scan_in to a top SI in
-  func; functional paths across the die: enable synchronizer to the ingest
-  ready register, egress read select, router broadcast), output setup
-  -526.4 ps at an unbuffered scan_out, hold -153.1 ps (rst_n in shift);
-  134 slew misses; clock port skew 90.0 ps, clock pin slew 157.8 ps; drop
-  3.35% of VDD; 12 router markers and 6 shorts in the east strip; macros
-  fails, since the top was placed on the slice's tenth-run LEF (its
-  obstructions start 6 nm lower; pins the same)
-- flat timing fails on those netlists: setup -687.4 ps, hold -72.3 ps
-- top rebuilt on the final slice views (flow of f9a62ea, partial run,
-  `runs/closure_pass.rst`, section 9): macros and the scan ports pass, hold
-  -11.1 ps, but setup -2.15 ns at the egress inputs from column 3 (delay
-  cells for FF hold, from a tree balanced at SS, crowd global route into
-  detours); port skew 70.6 ps, clock pin slew 103.1 ps
-- top of section 12 (febd3d5, flow of 546a0f9), partial sign-off run:
-  setup -46.9 ps at SS (the enable synchronizer in the south strip to the
-  ingest ready register, across the die in one cycle), output setup -2.2 ps
-  (egress_key) and -79.8 ps in capture (AHB read data: the repair round's
-  setup repair holds test_mode at 0), hold -38.6 ps at FF (191 endpoints,
-  router broadcast to slice (0,0)), -27.2 ps at SS (egress_credit) and
-  -20.7 ps at TT (ingest inputs); 30 slew misses on the slices' status nets
-  that cross a slice on M7 to the AHB block; port skew 66.6 ps (split clock
-  leaves hang on the level above, which then drove up to 28 leaf buffers);
-  VSS drop 4.60% on the channel's bottom VSS rail, which has 27 via stacks
-  to M5 against 239 on the other channel rails; drc and lvs not run on it
+- flat timing fails on the final netlists of 44f7f06 (section 7): setup
+  -687.4 ps, hold -72.3 ps
+- top of section 13 (febd3d5, flow of 20c92ec), whole sign-off run:
+  SIGNOFF FAIL. Setup -8.4 ps at SS in func and -19.5 ps in capture (the
+  core reset synchronizer in the south strip to the ingest ready register
+  in the west strip, one cycle); hold -22.7 ps at SS, -12.4 ps at TT and
+  -14.7 ps at FF at egress_credit (its register is clocked 94 ps after the
+  budget's reference); 20 slew misses at SS (worst 445.2 ps); port skew
+  45.75 ps against 45.45 in capture at FF (four AHB snapshot registers);
+  levels fails until the slice has a whole run after febd3d5; no record row
+- own checks (flat timing, power compare) not yet run on the final
+  netlists of section 13; those of 44f7f06 stand in `signoff/pending`
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
   Icarus does not read three constructs of the RTL (`doc/test_checks.rst`)
-- CI took 1,522 s on the last landed run, against an aim of 20 minutes
+- CI took 1,387 s on the last landed run, against an aim of 20 minutes
 
 ## Targets and results
 
@@ -139,7 +122,7 @@ are estimates.
 | Slice global route overflow | none | 0 | `runs/outline_pass.rst`, 5163087 |
 | Slice detailed route markers | none | 0 after six passes; routing, drc and lvs find nothing | `runs/outline_pass.rst`, 5163087 |
 | Top global route overflow | none | 0 (fifty iterations, on the slice's tenth-run views) | `runs/closure_pass.rst`, section 5, b12b83e |
-| Top detailed route violations | none | 0 after the touchup stage (687 after the repair round); sign-off routing passes | `runs/closure_pass.rst`, section 12, febd3d5 and 546a0f9 |
+| Top detailed route violations | none | 0 in sign-off's routing check and drc deck (the touchup stage's 10 markers were its own via pads against the gap blockages, which the final stage takes off) | `runs/closure_pass.rst`, section 13, febd3d5 and 20c92ec |
 | Stitching wirelength | at most 5% | 2.85% slice, 3.61% top (routed wire) | `make scan-wirelength`, c981203 |
 | BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); not measured on the routed netlists of c981203 (tool error) | `doc/physical_checks.rst` |
 | Slice cells | planned 24,000, limit 48,000 | 42,218 after synthesis (37,830 logic cells); routed cell area 8,912.7 um2 | `runs/eco_pass.rst`, eighth run |
@@ -151,10 +134,10 @@ are estimates.
 | Channels between slices | at most 12 um | 4.32 um vertical, 11.88 um between rows | top floorplan stage, 5163087 |
 | Macro-free band in the slice | at least 30 um | 61.2 um | `make check-floorplan`, 5163087 |
 | Slice routed setup / hold | met | +0.18 ps at SS / +5.0 ps at FF, every mode | `runs/closure_pass.rst`, twelfth run, 44f7f06 |
-| Top routed setup / hold | met | -46.9 ps at SS (2 endpoints) / -38.6 ps at FF (191 endpoints); clock pin slew 38.4 ps, port skew 66.6 ps | `runs/closure_pass.rst`, section 12, febd3d5 and 546a0f9 |
+| Top routed setup / hold | met | -19.5 ps at SS in capture, -8.4 ps in func (1 endpoint each) / -22.7 ps at SS (1 endpoint); clock pin slew 38.9 ps, port skew 45.75 ps (capture FF only) | `runs/closure_pass.rst`, section 13, febd3d5 and 20c92ec |
 | Slice slew | at most 320 ps | no pin over | `runs/eco_pass.rst`, seventh and eighth runs |
-| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (twelfth run); top VDD 1.64%, VSS 4.60% on one channel rail, 1.52% elsewhere (febd3d5, flow of 546a0f9); estimates | `runs/closure_pass.rst`, sections 6 and 12 |
-| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS (twelfth run); top: whole run SIGNOFF FAIL, 20 pass (44f7f06); partial run of febd3d5: macros and routing pass, slack, clocks, electrical and ir open | `runs/closure_pass.rst`, sections 6, 7 and 12 |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (twelfth run); top VDD 1.64%, VSS 1.52% (febd3d5, flow of 20c92ec); estimates | `runs/closure_pass.rst`, sections 6 and 13 |
+| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS (twelfth run); top: whole run SIGNOFF FAIL, 23 pass (febd3d5, flow of 20c92ec); slack, clocks, electrical, levels and record open | `runs/closure_pass.rst`, sections 6 and 13 |
 
 ## Build and test
 
