@@ -82,6 +82,9 @@ Closed:
   routing (no router violation), macros, grid, power, the clock pin slew
   (38.9 ps) and both drops (VDD 1.64%, VSS 1.52%) pass, and lvs passes in
   every item (`runs/closure_pass.rst`, section 13)
+- own checks on the final databases of section 13: Vt mix (0.00% SLVT),
+  utilization (54.93% at 1.99:1, channels within 12 um) and stitching
+  wirelength (slice 3.87%, top 3.90%) pass
 - hand-off views by `make handoff`; `make signoff` runs every level and own
   check and fails at the end naming the parts that failed
 
@@ -123,7 +126,7 @@ are estimates.
 | Slice detailed route markers | none | 0 after six passes; routing, drc and lvs find nothing | `runs/outline_pass.rst`, 5163087 |
 | Top global route overflow | none | 0 (fifty iterations, on the slice's tenth-run views) | `runs/closure_pass.rst`, section 5, b12b83e |
 | Top detailed route violations | none | 0 in sign-off's routing check and drc deck (the touchup stage's 10 markers were its own via pads against the gap blockages, which the final stage takes off) | `runs/closure_pass.rst`, section 13, febd3d5 and 20c92ec |
-| Stitching wirelength | at most 5% | 2.85% slice, 3.61% top (routed wire) | `make scan-wirelength`, c981203 |
+| Stitching wirelength | at most 5% | 3.87% slice, 3.90% top (routed wire of the final databases of section 13) | `make scan-wirelength`, febd3d5 and 20c92ec |
 | BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); not measured on the routed netlists of c981203 (tool error) | `doc/physical_checks.rst` |
 | Slice cells | planned 24,000, limit 48,000 | 42,218 after synthesis (37,830 logic cells); routed cell area 8,912.7 um2 | `runs/eco_pass.rst`, eighth run |
 | Top own cells | planned 15,000, limit 30,000 | 48,735 after routing (fill, taps and decap left out) | `runs/top_route.rst` |
