@@ -33,7 +33,8 @@ removed; setup misses by 8.4 ps at SS in func and 19.5 ps in capture (one
 endpoint each, the ingest ready register), hold by 22.7 ps at SS (one
 input, egress_credit), 20 pins miss the slew limit at SS, port skew misses
 by 0.3 ps in capture at FF, and the levels check fails because the slice's
-last whole run predates the `ses_egress` change. The layout picture is that
+report it read predates the `ses_egress` change (a whole slice run made
+after the top's run gave SIGNOFF PASS again). The layout picture is that
 of section 13.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
@@ -99,7 +100,7 @@ Open:
   -14.7 ps at FF at egress_credit (its register is clocked 94 ps after the
   budget's reference); 20 slew misses at SS (worst 445.2 ps); port skew
   45.75 ps against 45.45 in capture at FF (four AHB snapshot registers);
-  levels fails until the slice has a whole run after febd3d5; no record row
+  levels fails, since that run read the slice's report from before febd3d5 (a whole slice run made after it gave SIGNOFF PASS with the same figures; the top was not run again); no record row
 - own checks (flat timing, power compare) not yet run on the final
   netlists of section 13; those of 44f7f06 stand in `signoff/pending`
 - four-state reset simulation runs on Yosys's elaboration of the RTL, because
