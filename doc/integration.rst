@@ -113,6 +113,7 @@ rst_n       ingest, router, the slices (queues, runs,    Two-flop synchronizer o
             mergers, BIST controllers and their          Port flops change at the third ``clk``
             results), egress and link credits, the BIST  edge and the core at the fourth, so
             sequencer, the clk side of the crossings     ``clk`` must run for four edges.
+                                                         Low for at least two ``clk`` edges.
 hresetn     the AHB-Lite registers (CTRL, a flush        Synchronous to a running ``hclk``, as
             request not yet passed to the core)          AHB-Lite specifies.
 tap_trst_n  TAP state, instruction (IDCODE) and          Asynchronous, needs no ``tap_tck``
@@ -225,7 +226,8 @@ In the test modes ``rst_n`` reaches the core through the first synchronizer
 stage only and is timed on ``clk``, and ``egress_link_up`` is held low.
 ``test_mode`` and ``scan_en`` are held constant in each mode by case analysis,
 so no path from them is timed, and they must settle before the next ``clk``
-edge. The TAP is not scanned, so ``tap_trst_n`` is held low during scan test,
+edge. ``test_mode`` is changed only while ``rst_n`` is low, so leaving test
+mode takes a core reset. The TAP is not scanned, so ``tap_trst_n`` is held low during scan test,
 which keeps MBIST_CTRL at zero.
 
 6.2 TAP and memory BIST

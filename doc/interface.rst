@@ -21,6 +21,10 @@ hclk       hclk      2.0 ns      AHB-Lite registers
 tck        tap_tck   20 ns       TAP, MBIST control and status
 =========  ========  ==========  ===================================
 
+Each clock may run slower than the period given, with the clk period at most
+twice the hclk period. hclk may stop between AHB transfers. The 32-cycle bound
+of section 5.2 counts hclk cycles.
+
 Each domain has its own reset, asserted low. ``tap_trst_n`` must be asserted
 at power-up. Their behaviour is given in the
 table below.
@@ -31,7 +35,10 @@ Reset       Behaviour
 rst_n       Both edges are synchronized to ``clk`` by two flip-flops. The port
             flops (``ingest_ready``, ``egress_link_up``, ``egress_valid``) follow
             at the third ``clk`` edge after ``rst_n`` changes, and the core one
-            edge later. ``clk`` must run while ``rst_n`` is low.
+            edge later. In test mode the port flops follow ``rst_n`` at the
+            second ``clk`` edge and the core at the third. ``rst_n`` must stay
+            low for at least two ``clk`` edges, and ``clk`` must run while it
+            is low.
 hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
             specifies. The AHB registers take it directly as a synchronous reset.
 tap_trst_n  Resets the TAP controller, its instruction register and the
@@ -83,7 +90,7 @@ tap_tms            in     1      test mode select
 tap_tdi            in     1      test data in
 tap_tdo            out    1      test data out, changes on the falling edge of tap_tck
 tap_trst_n         in     1      test reset, low active
-test_mode          in     1      scan test mode, static
+test_mode          in     1      scan test mode, changed only while rst_n is low
 scan_en            in     1      scan shift enable
 scan_in            in     8      scan chain inputs
 scan_out           out    8      scan chain outputs
@@ -222,12 +229,13 @@ BUSY           a tag taken at ingest has not yet left at egress
 CREDIT_ERROR   a credit above 64 was dropped; cleared by core reset
 SLICE_BUSY     bit 8+s is ``stat_busy`` of slice s: the slice holds a tag of one of
                its destinations in its input queue, its presorter, an open or
-               sealed run, or its merger
+               sealed run, or its merger, or a flush marker
 =============  ===================================================================
 
 A tag on its way through the router, or one that has left the slice's merger,
 may be counted by BUSY alone. Once ingest has stopped and the link returns
-every credit, SLICE_BUSY shows exactly the slices that still hold tags, such as
+every credit, SLICE_BUSY shows exactly the slices that still hold tags or a
+flush marker, such as
 those of open runs waiting for a flush or of sealed runs waiting while
 CTRL.ENABLE is low.
 
@@ -250,10 +258,10 @@ into new runs. FLUSH_PENDING is high from the write until the marker is inserted
 A flush written while an earlier one is pending is merged with it if the
 earlier request has not yet crossed to the ``clk`` domain, and is otherwise
 carried out as a second marker after the first. Either way it covers every tag
-taken before the write. The marker is inserted whether CTRL.ENABLE is high or
-low. A slice holds at most eight sealed runs waiting for its merger, so while
-ENABLE is low a flush that finds that queue full waits in the slice, and the
-slice's ingest with it, until ENABLE is high again.
+taken before the write. A slice holds at most eight sealed runs waiting for
+its merger. While ENABLE is low, a slice whose sealed queue is full stops
+ingest, and a marker then waits, with FLUSH_PENDING high, until ENABLE is high
+again.
 
 Seal time is counted from the cycle in which a slice's merger takes a run to the
 cycle in which the run's last tag leaves the slice, less the cycles in which the
@@ -293,7 +301,8 @@ MBIST_STATUS is captured in Capture-DR.
 
 While SELECT is high, the BIST controllers drive all 48 banks, ingest stops, and
 every stored tag is lost. A rising edge of START while SELECT is high runs March
-C- on all 48 banks at once, with two data backgrounds (all zeros and
+C- on all 48 banks at once, also when START and SELECT rise in the same update,
+with two data backgrounds (all zeros and
 0x5555555555555555). DONE rises when every bank has finished, and FAIL is high if
 any bank read a wrong value. DONE and the fail bits hold until the next start
 or a core reset. BIST may be started during traffic; the core must be reset

@@ -50,7 +50,9 @@ SEAL_BITS          12     width of the saturating seal-time maxima
 
 CTRL.ENABLE gates work, not state. While it is low, ``ingest_ready`` is low and no
 slice starts merging a new run. A run already in merge is finished and sent,
-sealed runs wait, and flush markers are still inserted.
+sealed runs wait, and flush markers are still inserted. While ENABLE is low, a
+slice whose sealed queue is full stops ingest, and a marker then waits, with
+FLUSH_PENDING high, until ENABLE is high again.
 
 2 Units and pipeline
 ====================
@@ -182,9 +184,11 @@ Reset       Implementation
 ==========  ========================================================================
 rst_n       Both edges pass through ``ses_reset_sync`` (two plain flip-flops) before
             they reach any register, so assertion is an ordinary timed ``clk``
-            path. ``clk`` must run while ``rst_n`` is low. In test mode the
+            path. ``clk`` must run while ``rst_n`` is low, and ``rst_n``
+            must stay low for at least two ``clk`` edges. In test mode the
             second stage is bypassed, so the port reaches the core through
-            the first stage, one ``clk`` cycle later.
+            the first stage. In test mode the port flops follow ``rst_n`` at
+            the second ``clk`` edge and the core at the third.
 hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
             specifies, and timed as an ordinary input. The AHB registers take it
             directly as a synchronous reset, with no synchronizer, so the
@@ -237,9 +241,10 @@ tap_trst_n  The TAP goes to Test-Logic-Reset      SELECT falls, so the banks ret
 ==========  ====================================  ==========================================
 
 ``egress_link_up`` is low while the core is in reset and while ``test_mode`` is
-high, so a receiver never counts scan data as beats. The sender then holds no
-link credit, and the receiver counts its whole buffer as free again once the
-output rises. A credit pulse above LINK_CREDITS (64) is dropped and sets the
+high, so a receiver never counts scan data as beats. After a core reset the
+sender holds no link credit, and the receiver counts its whole buffer as free
+again once the output rises. ``test_mode`` is changed only while ``rst_n`` is
+low, because a test leaves every core register arbitrary. A credit pulse above LINK_CREDITS (64) is dropped and sets the
 sticky STATUS.CREDIT_ERROR, which only a core reset clears.
 
 4 Modes
