@@ -179,9 +179,10 @@ set_false_path -hold -from [get_ports tap_trst_n]
 # ----------------------------------------------------------------------------
 
 # Every signal between clk and tck passes a two-flop synchronizer, or is BIST
-# fail data held stable while the synchronized DONE qualifies it. Wires into
-# tck are bounded by half a tck period, since the fail bits come from every
-# slice, and wires into clk by one clk period. Hold is not checked across.
+# fail data, which tck copies while it is held and the synchronized DONE is
+# high. Wires into tck are bounded by half a tck period, since the fail bits
+# come from every slice, and wires into clk by one clk period. Hold is not
+# checked across.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

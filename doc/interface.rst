@@ -73,7 +73,7 @@ egress_first       out    1      first beat of a run
 egress_last        out    1      last beat of a run
 egress_key         out    128    four keys
 egress_handle      out    128    four row handles
-egress_link_up     out    1      link state, low while the core is in reset
+egress_link_up     out    1      link state (section 4.2)
 egress_credit      in     1      one pulse returns one beat of buffer
 ahb_hsel           in     1      AHB-Lite slave select
 ahb_haddr          in     12     byte address
@@ -163,12 +163,19 @@ core reset                             ``egress_link_up`` and ``egress_valid`` f
                                        the third ``clk`` edge after ``rst_n`` falls;
                                        every credit and any run left open are lost,
                                        and the receiver discards that run
+MBIST_CTRL.SELECT set                  ``egress_link_up`` and ``egress_valid`` fall
+                                       within five ``clk`` edges of the falling
+                                       ``tap_tck`` edge in Update-DR and stay low
+                                       until the next core reset; every credit and
+                                       any run left open are lost, and the receiver
+                                       discards that run
 =====================================  ===============================================
 
 ``egress_credit`` high in consecutive cycles returns one credit in each cycle.
 ``egress_link_up`` is also held low while ``test_mode`` is high.
 ``egress_link_up`` is low while the core is in reset and rises at the third
-``clk`` edge after ``rst_n`` rises, together with ``ingest_ready``. The core
+``clk`` edge after ``rst_n`` rises, together with ``ingest_ready``, unless
+MBIST_CTRL.SELECT is still high. The core
 leaves reset at the next edge, so both ports work from that cycle. A credit pulse in the first cycle in
 which ``egress_link_up`` is high is counted.
 
@@ -194,7 +201,8 @@ address phase is in the first ``hclk`` cycle after ``hresetn`` rises is taken.
 The registers are listed below. Values that the ``clk`` domain produces are
 copied to the ``hclk`` domain continuously; each value read was sampled in the
 ``clk`` domain at most 32 ``hclk`` cycles before the read. While the core is in
-reset, those registers read as zero.
+reset, those registers read as zero. After ``hresetn`` alone they read the
+running core's values from the first transfer.
 
 ==========  ==============  ======  ==========  ========================================
 Offset      Name            Access  Reset       Description
@@ -258,10 +266,11 @@ into new runs. FLUSH_PENDING is high from the write until the marker is inserted
 A flush written while an earlier one is pending is merged with it if the
 earlier request has not yet crossed to the ``clk`` domain, and is otherwise
 carried out as a second marker after the first. Either way it covers every tag
-taken before the write. A slice holds at most eight sealed runs waiting for
-its merger. While ENABLE is low, a slice whose sealed queue is full stops
-ingest, and a marker then waits, with FLUSH_PENDING high, until ENABLE is high
-again.
+taken before the write. Each request inserts exactly one marker, also when a
+core reset comes while the request crosses or is acknowledged. A slice holds at
+most eight sealed runs waiting for its merger. While ENABLE is low, a slice
+whose sealed queue is full stops ingest, and a marker then waits, with
+FLUSH_PENDING high, until ENABLE is high again.
 
 Seal time is counted from the cycle in which a slice's merger takes a run to the
 cycle in which the run's last tag leaves the slice, less the cycles in which the
@@ -294,16 +303,20 @@ Code    Instruction   Bits   Data register
 
 Data registers shift least significant bit first. ``tap_tdo`` changes on the
 falling edge of ``tap_tck`` and is low outside the Shift-IR and Shift-DR states.
-MBIST_CTRL loads in Update-DR and captures its own value in Capture-DR. It is
-cleared in Test-Logic-Reset, whether that state is reached by ``tap_trst_n`` or
-by ``tap_tms``.
+The instruction register and MBIST_CTRL load on the falling edge of
+``tap_tck`` in Update-IR and Update-DR, as IEEE 1149.1 specifies, so a new
+value takes effect even when ``tap_tck`` stops low after that edge. MBIST_CTRL
+captures its own value in Capture-DR. Both are cleared on the falling edge in
+Test-Logic-Reset, and at once by ``tap_trst_n``.
 MBIST_STATUS is captured in Capture-DR.
 
 While SELECT is high, the BIST controllers drive all 48 banks, ingest stops, and
-every stored tag is lost. A rising edge of START while SELECT is high runs March
-C- on all 48 banks at once, also when START and SELECT rise in the same update,
-with two data backgrounds (all zeros and
-0x5555555555555555). DONE rises when every bank has finished, and FAIL is high if
+every stored tag is lost. From the ``clk``-domain SELECT until the next core
+reset, ``egress_link_up`` and ``egress_valid`` are low, so the receiver discards
+the runs left open and no data that the BIST has touched leaves in a run. A rising edge of START while SELECT is high runs March C- on
+all 48 banks at once, also when START and SELECT rise in the same update, with
+two data backgrounds (all zeros and 0x5555555555555555). A core reset starts no
+run, whatever START and SELECT hold. DONE rises when every bank has finished, and FAIL is high if
 any bank read a wrong value. DONE and the fail bits hold until the next start
 or a core reset. BIST may be started during traffic; the core must be reset
 before functional use afterwards.
@@ -336,7 +349,7 @@ n bits    a one, then 1 0                           Shift-DR (n bits), Exit1-DR,
 
 The register is captured at the rising edge that leaves Capture-IR or
 Capture-DR, and the new instruction or MBIST_CTRL value takes effect at the
-rising edge that leaves Update-IR or Update-DR. During an IR scan TDO returns
+falling edge of ``tap_tck`` in Update-IR or Update-DR. During an IR scan TDO returns
 1, 0, 0, 0, the captured 0001, which checks the connection to the TAP.
 
 The steps are listed below. TDI is given in shift order for the shift cycles
@@ -360,8 +373,8 @@ Run-Test/Idle from any state. A pulse of ``tap_trst_n`` with TMS high, followed
 by one cycle with TMS low, does the same. Either way MBIST_CTRL is cleared.
 
 Step 3 hands the banks to the BIST controllers, and step 4 gives START its
-rising edge while SELECT is high. The BIST starts at the Update-DR edge of step
-4. In step 4 TDO returns 1, 0, the value that step 3 loaded.
+rising edge while SELECT is high. The BIST starts at the falling edge in
+Update-DR of step 4. In step 4 TDO returns 1, 0, the value that step 3 loaded.
 
 Step 5 covers the run, whose length is derived below. Instead of waiting, DONE
 can be polled after step 6 by one-bit DR scans of six TCK cycles each, which
@@ -385,19 +398,23 @@ Part                                                ``clk`` cycles
 START from the Update-DR edge to the controllers    7
 two backgrounds of March C-                         5,120
 last check to DONE gathered from the eight slices   5
-DONE into the tck domain, ready for Capture-DR      44 to 66
-total, from Update-DR of step 4                     5,176 to 5,198
+DONE into the tck domain, ready for Capture-DR      132 to 154
+total, from the update of step 4                    5,264 to 5,286
 ==================================================  =================
 
-At 1.1 GHz and 50 MHz a TCK cycle is 22 ``clk`` cycles, so the total is about 236 TCK
-cycles. With a wait of 240 in step 5, the Capture-DR of step 7 comes 253 TCK
-cycles (5,566 ``clk`` cycles) after the update, about 7% later than needed. A
-slower ``clk`` needs a proportionally longer wait.
+DONE takes six to seven TCK cycles into the tck domain: two in the
+synchronizer, and four more in which the fail bits are copied and DONE is
+held back, so that a core reset or a new start that clears the fail bits
+before the copy also clears DONE. At 1.1 GHz and 50 MHz a TCK cycle is 22
+``clk`` cycles, so the total is about 240 TCK cycles. With a wait of 240 in
+step 5, the Capture-DR of step 7 comes 252.5 TCK cycles (5,555 ``clk`` cycles)
+after the update, about 5% later than needed. A slower ``clk`` needs a
+proportionally longer wait.
 
-The testbench's tap_mbist run counts from the falling TCK edge in Update-DR,
-11 ``clk`` cycles before the update, to the Capture-DR that returns DONE = 1,
-and polls with the one-bit scans, whose captures are 132 ``clk`` cycles apart.
-Its count can therefore lie from about 5,190 to 5,340. The top testbench gave
+The testbench's tap_mbist run counts from the update, the falling TCK edge in
+Update-DR, to the Capture-DR that returns DONE = 1, and polls with the one-bit
+scans, whose captures are 132 ``clk`` cycles apart. Its count can therefore lie
+from about 5,264 to 5,420. The top testbench gave
 5,313 ``clk`` cycles (``bench_mbist_cycles``, bench check of ``signoff run`` at
 commit 88505da), within that range and against the limit of 30,000.
 
@@ -432,7 +449,8 @@ being merged                                     the destination's next, open ru
 flush with no open tags                          nothing is sent
 credit arriving during core reset                ignored
 first cycle after core reset                     ``ingest_ready`` can be high, and a
-                                                 credit pulse is counted
+                                                 credit pulse is counted, unless
+                                                 SELECT is high
 AHB access to clk-domain registers while the     the transfer completes with OKAY;
 core is in reset                                 clk-domain values read as zero and
                                                  CTRL is written as usual
@@ -440,21 +458,32 @@ first AHB transfer after hresetn                 taken
 hresetn alone                                    CTRL returns to zero, so
                                                  ``ingest_ready`` falls and no new
                                                  merge starts; the core keeps its
-                                                 state
+                                                 state, and its registers read the
+                                                 running core's values from the
+                                                 first transfer
 rst_n alone                                      every tag in the core is lost and
                                                  the link goes down; CTRL keeps its
-                                                 value, so ingest resumes at once
+                                                 value, so ingest resumes at once;
+                                                 MBIST_CTRL keeps its value, so a
+                                                 held SELECT keeps ingest closed
+                                                 and the link down, and no BIST
+                                                 starts until START rises again
 tap_trst_n alone                                 SELECT and START clear, the banks
                                                  return to the slices; a BIST in
                                                  progress stops
-MBIST started during traffic                     allowed; stored tags are lost and
-                                                 the core must be reset afterwards
+MBIST started during traffic                     allowed; stored tags are lost, the
+                                                 link goes down at SELECT, and the
+                                                 core must be reset afterwards
 flush requested during core reset                carried out after the reset; it seals
                                                  the tags taken between the reset and
                                                  its marker, and nothing if there are
                                                  none
 hresetn while a flush is pending                 the request is withdrawn unless its
                                                  marker was already inserted
+core reset while a flush is acknowledged         one marker, inserted before the
+                                                 reset
+core reset within a TCK cycle of the Capture-DR  the completed result, or zero
+of MBIST_STATUS
 ===============================================  ===================================
 
 8 Slice ports

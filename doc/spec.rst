@@ -176,8 +176,12 @@ MBIST controller         ``bist_ce``, ``bist_we``, ``bist_addr``,              o
 =====================
 
 The three clocks (``clk``, ``hclk``, ``tck``) are asynchronous to each other, and
-every crossing goes through ``ses_sync`` or a handshake built from it. Each clock
-domain has its own reset, and each reset works differently, as listed below.
+every crossing goes through ``ses_sync`` or a handshake built from it. A
+synchronizer of another domain's level, and each side of a handshake, takes no
+reset of its own domain, unless both domains are in reset, as at power-up. A
+reset of one domain therefore never shows it a change of the other's state.
+Each clock domain has its own reset, and each reset works differently, as
+listed below.
 
 ==========  ========================================================================
 Reset       Implementation
@@ -231,17 +235,21 @@ Reset       Own domain                            Other domains
 rst_n       Every tag, run, credit and count of   CTRL keeps its value, so ingest resumes in
             the core is lost. The link goes       the first cycle after the reset. Over AHB
             down, and the receiver drops any      the clk-domain registers read as zero, and
-            open run.                             the BIST status clears.
+            open run.                             the BIST status clears. MBIST_CTRL keeps
+                                                  its value, so a held SELECT keeps the
+                                                  banks, and no BIST starts.
 hresetn     CTRL returns to zero, and a flush     ``ingest_ready`` falls and no new merge
             whose marker is not yet inserted is   starts. The core keeps its state and
-            withdrawn.                            finishes the run in merge.
+            withdrawn. The status snapshot and    finishes the run in merge.
+            CORE_READY keep running.
 tap_trst_n  The TAP goes to Test-Logic-Reset      SELECT falls, so the banks return to the
             with IDCODE selected, and SELECT and  slices, and a BIST in progress stops.
             START clear.
 ==========  ====================================  ==========================================
 
-``egress_link_up`` is low while the core is in reset and while ``test_mode`` is
-high, so a receiver never counts scan data as beats. After a core reset the
+``egress_link_up`` is low while the core is in reset, while ``test_mode`` is
+high, and from the ``clk``-domain MBIST_CTRL.SELECT until the next core reset,
+so a receiver never counts scan or BIST data as beats. After a core reset the
 sender holds no link credit, and the receiver counts its whole buffer as free
 again once the output rises. ``test_mode`` is changed only while ``rst_n`` is
 low, because a test leaves every core register arbitrary. A credit pulse above LINK_CREDITS (64) is dropped and sets the
@@ -257,7 +265,7 @@ Sign-off uses four modes, set by case analysis. They are listed below.
 Mode     test_mode  scan_en  bist_select  clk period  Notes
 =======  =========  =======  ===========  ==========  ==================================
 func     0          0        0            0.909 ns    hclk 2.0 ns and tck 20 ns run
-shift    1          1        0            10 ns       every scanned register on clk
+shift    1          live     0            10 ns       scan_en timed, 4 ns budget
 capture  1          0        live         0.909 ns    at-speed capture, BIST muxes timed
 mbist    0          0        1            0.909 ns    tck runs, BIST drives the banks
 =======  =========  =======  ===========  ==========  ==================================
@@ -268,8 +276,9 @@ is bypassed, so ``rst_n`` reaches the core through the first stage. The mux outp
 clock trees in the test modes. The tck domain is the TAP alone and is not
 scanned, because it sets up the BIST and must keep its state through a test.
 
-While ``bist_select`` is high, the BIST controllers drive the banks,
-``ingest_ready`` is low and every stored tag is lost. BIST may be started during
+While ``bist_select`` is high, the BIST controllers drive the banks and every
+stored tag is lost, and ``ingest_ready`` is low. From its rise until the next
+core reset, ``egress_link_up`` and ``egress_valid`` are low. BIST may be started during
 traffic, and the core must be reset before functional use afterwards.
 
 5 Storage and merge schedule

@@ -141,27 +141,26 @@ module ses_ahb_regs
     end
   end
 
+  // Each side of a handshake takes only its own domain's reset at most, so
+  // that neither side sees the other's state change when it resets. A
+  // request seen during core reset is carried out once the reset ends, and
+  // one already acknowledged is not taken again.
   ses_sync u_flush_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (flush_req_q),
     .sync_out (flush_req_clk)
   );
 
-  // A request seen during core reset is carried out once the reset ends
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_ack_q <= 1'b0;
-    end else begin
-      flush_ack_q <= flush_req_clk & (flush_ack_q | flush_taken);
-    end
+    flush_ack_q <= flush_req_clk & (flush_ack_q | flush_taken);
   end
 
   assign flush_request = flush_req_clk & ~flush_ack_q;
 
   ses_sync u_flush_ack_sync (
     .clk      (hclk),
-    .rst_n    (hresetn),
+    .rst_n    (1'b1),
     .async_in (flush_ack_q),
     .sync_out (flush_ack_hclk)
   );
@@ -226,7 +225,9 @@ module ses_ahb_regs
   // hclk raises a request, clk captures its values and acknowledges, and hclk
   // copies them while the acknowledge is up. The clk copy changes only on a
   // new request, so it is stable whenever hclk reads it. The loop keeps
-  // running through a core reset, so values taken in reset are zero.
+  // running through a core reset, so values taken in reset are zero, and
+  // through hresetn, so the first read after it returns the running core's
+  // values. Only a reset of both domains, as at power-up, clears it.
   logic                     snapshot_req_q;
   logic                     snapshot_ack_hclk;
   logic                     snapshot_req_clk;
@@ -256,8 +257,21 @@ module ses_ahb_regs
 
   assign busy = (tags_in_q != tags_out_q);
 
+  // Core reset as seen from hclk
+  logic core_ready;
+  logic both_reset;
+
+  ses_sync u_core_ready_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_ready)
+  );
+
+  assign both_reset = ~hresetn & ~core_ready;
+
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (both_reset) begin
       snapshot_req_q <= 1'b0;
     end else if (snapshot_req_q == snapshot_ack_hclk) begin
       snapshot_req_q <= ~snapshot_req_q;
@@ -284,28 +298,18 @@ module ses_ahb_regs
 
   ses_sync u_snapshot_ack_sync (
     .clk      (hclk),
-    .rst_n    (hresetn),
+    .rst_n    (~both_reset),
     .async_in (snapshot_ack_q),
     .sync_out (snapshot_ack_hclk)
   );
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (both_reset) begin
       snapshot_hclk_q <= '0;
     end else if (snapshot_req_q && snapshot_ack_hclk) begin
       snapshot_hclk_q <= snapshot_clk_q;
     end
   end
-
-  // Core reset as seen from hclk
-  logic core_ready;
-
-  ses_sync u_core_ready_sync (
-    .clk      (hclk),
-    .rst_n    (hresetn),
-    .async_in (rst_n),
-    .sync_out (core_ready)
-  );
 
   // ==========================================================================
   // Read data

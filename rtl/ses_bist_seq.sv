@@ -16,6 +16,7 @@ module ses_bist_seq (
 
   // Slice side, clk domain
   output logic        bist_select,
+  output logic        bist_claimed,
   output logic        bist_start,
   input  logic [7:0]  bist_done,
   input  logic [47:0] bist_fail
@@ -25,19 +26,23 @@ module ses_bist_seq (
   logic start_sync;
   logic start_delayed;
   logic start_prev;
+  logic claimed_q;
   logic all_done;
 
   // SELECT and START into clk
+  // They follow the TAP's registers alone. A core reset leaves the TAP as it
+  // is, so clearing these would show the core a falling SELECT and then a
+  // new rising START.
   ses_sync u_select_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (tap_select),
     .sync_out (select_sync)
   );
 
   ses_sync u_start_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (tap_start),
     .sync_out (start_sync)
   );
@@ -46,18 +51,33 @@ module ses_bist_seq (
 
   // Start pulse
   // START is delayed one more cycle than SELECT, so a write that sets both
-  // at once still finds SELECT high when the edge is seen.
+  // at once still finds SELECT high when the edge is seen. The edge
+  // registers take no core reset either, for the reason above.
+  always_ff @(posedge clk) begin
+    start_delayed <= start_sync;
+    start_prev    <= start_delayed;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_delayed <= 1'b0;
-      start_prev    <= 1'b0;
-      bist_start    <= 1'b0;
+      bist_start <= 1'b0;
     end else begin
-      start_delayed <= start_sync;
-      start_prev    <= start_delayed;
-      bist_start    <= start_delayed & ~start_prev & select_sync;
+      bist_start <= start_delayed & ~start_prev & select_sync;
     end
   end
+
+  // Banks claimed since the last core reset
+  // Once the BIST has had the banks, the stored runs are not trusted until
+  // the next core reset, so the link stays down until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed_q <= select_sync;
+    end else begin
+      claimed_q <= claimed_q | select_sync;
+    end
+  end
+
+  assign bist_claimed = claimed_q | select_sync;
 
   // All slices done
   // The done bits come from every slice across the die, so they are
@@ -75,16 +95,45 @@ module ses_bist_seq (
   end
 
   // DONE into tck
-  // DONE of an earlier run clears here within three TCK cycles of a new
-  // START, sooner than an IR scan can select MBIST_STATUS again.
+  // TRST clears only this side. A status read needs an IR scan first, which
+  // takes longer than DONE and the fail bits take to come back.
+  logic done_sync;
+
   ses_sync u_done_sync (
     .clk      (tap_tck),
     .rst_n    (tap_trst_n),
     .async_in (all_done),
-    .sync_out (status_done)
+    .sync_out (done_sync)
   );
 
-  // Fail bits are held while DONE is high, so DONE qualifies them
-  assign status_fail = bist_fail & {48{status_done}};
+  // Fail bits held in tck
+  // The slices clear their fail bits at a core reset or a new start, two TCK
+  // edges before the synchronized DONE can fall. The bits are therefore
+  // copied in the first cycle of the synchronized DONE and held while it
+  // stays high. DONE is shown only after three more edges: a core reset or
+  // start that cleared the bits before the copy has by then taken DONE low
+  // through the synchronizer, so DONE never qualifies a cleared copy.
+  localparam int DONE_CONFIRM_EDGES = 3;
+
+  logic [1:0]  done_edges_q;
+  logic [47:0] fail_held_q;
+
+  always_ff @(posedge tap_tck) begin
+    if (!tap_trst_n || !done_sync) begin
+      done_edges_q <= 2'd0;
+      fail_held_q  <= 48'd0;
+      status_done  <= 1'b0;
+    end else begin
+      if (done_edges_q == 2'd0) begin
+        fail_held_q <= bist_fail;
+      end
+      if (done_edges_q != 2'(DONE_CONFIRM_EDGES)) begin
+        done_edges_q <= done_edges_q + 2'd1;
+      end
+      status_done <= (done_edges_q == 2'(DONE_CONFIRM_EDGES));
+    end
+  end
+
+  assign status_fail = fail_held_q & {48{status_done}};
 
 endmodule

@@ -10,6 +10,7 @@ module ses_egress
   input  logic [7:0]   stream_rst_n,
   input  logic         port_rst_n,
   input  logic         test_mode,
+  input  logic         bist_claimed,
 
   // Slice streams, indexed by slice number
   input  logic [7:0]   stream_valid,
@@ -57,23 +58,32 @@ module ses_egress
   logic [6:0] link_credits_q;
   logic       credit_error_q;
   logic       beat_grant;
+  logic       claimed_q;
+
+  // The BIST claim comes from the south strip, so it is registered on
+  // arrival. Data that the BIST has overwritten reaches the pins several
+  // cycles after the banks change hands, later than the claim.
+  always_ff @(posedge clk) begin
+    claimed_q <= bist_claimed;
+  end
 
   // The link flop takes the port reset, one cycle ahead of the core reset,
   // so the link is down before the core enters reset and comes up in the
   // cycle in which the core leaves it. It is held down in test mode, so a
   // receiver never counts scan data as beats. That also keeps this pin flop
   // apart from the core reset flop, which has the same input in functional
-  // mode and would otherwise be merged with it.
+  // mode and would otherwise be merged with it. It is also held down once
+  // the BIST has claimed the banks, so the receiver drops the open runs.
   always_ff @(posedge clk) begin
-    link_up_q <= port_rst_n & ~test_mode;
+    link_up_q <= port_rst_n & ~test_mode & ~claimed_q;
   end
 
   assign egress_link_up = link_up_q;
 
   // In functional mode the link is up exactly while the core is out of
-  // reset, so the status takes the core reset and leaves the pin flop to
-  // the pins at the east edge.
-  assign link_up = rst_n;
+  // reset and the banks are unclaimed, so the status takes those and leaves
+  // the pin flop to the pins at the east edge.
+  assign link_up = rst_n & ~claimed_q;
 
   // Credit pin register
   always_ff @(posedge clk) begin
@@ -459,7 +469,7 @@ module ses_egress
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= beat_q & port_rst_n;
+      out_valid_q <= beat_q & port_rst_n & ~claimed_q;
     end
   end
 
@@ -480,8 +490,8 @@ module ses_egress
       out_tags_q    <= 3'd0;
       out_run_end_q <= 1'b0;
     end else begin
-      out_tags_q    <= port_rst_n ? 3'(lanes_next[0]) + 3'(lanes_next[1]) + 3'(lanes_next[2]) + 3'(lanes_next[3]) : 3'd0;
-      out_run_end_q <= beat_q & port_rst_n & last_next;
+      out_tags_q    <= (port_rst_n & ~claimed_q) ? 3'(lanes_next[0]) + 3'(lanes_next[1]) + 3'(lanes_next[2]) + 3'(lanes_next[3]) : 3'd0;
+      out_run_end_q <= beat_q & port_rst_n & ~claimed_q & last_next;
     end
   end
 

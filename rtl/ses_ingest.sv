@@ -378,11 +378,22 @@ module ses_ingest
     end
   end
 
+  // ENABLE and the BIST select come from the south strip. They are
+  // registered on arrival, so that the port reset's wire across the die is
+  // the only long path into ready_q.
+  logic enable_q;
+  logic select_q;
+
+  always_ff @(posedge clk) begin
+    enable_q <= ctrl_enable;
+    select_q <= bist_select;
+  end
+
   // ready_q takes the port reset, one cycle ahead of the core reset, and
   // follows the reset state of the buffer, so it is low in every cycle whose
   // edge resets the buffer and high in the first cycle after it.
   always_ff @(posedge clk) begin
-    ready_q <= port_rst_n & ctrl_enable & ~bist_select & room & ~marker_slot_next;
+    ready_q <= port_rst_n & enable_q & ~select_q & room & ~marker_slot_next;
   end
 
 endmodule

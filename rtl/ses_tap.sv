@@ -113,7 +113,10 @@ module ses_tap (
     endcase
   end
 
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // The instruction and MBIST_CTRL change on the falling edge in Update-IR,
+  // Update-DR and Test-Logic-Reset, as IEEE 1149.1 specifies, so that they
+  // take effect even when TCK stops low after that edge.
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       ir <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -125,7 +128,7 @@ module ses_tap (
 
   // MBIST_CTRL
   // Test-Logic-Reset also clears it, so a TMS reset returns the banks as TRST does.
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       ctrl <= 2'b00;
     end else if (state == TEST_LOGIC_RESET) begin

@@ -166,6 +166,7 @@ module ses_top
   logic         mbist_done;
   logic [47:0]  mbist_fail;
   logic         bist_select;
+  logic         bist_claimed;
   logic         bist_start;
   logic [7:0]   bist_done;
   logic [47:0]  bist_fail;
@@ -183,18 +184,19 @@ module ses_top
   );
 
   ses_bist_seq u_bist_seq (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .tap_tck     (tap_tck),
-    .tap_trst_n  (tap_trst_n),
-    .tap_select  (mbist_select),
-    .tap_start   (mbist_start),
-    .status_done (mbist_done),
-    .status_fail (mbist_fail),
-    .bist_select (bist_select),
-    .bist_start  (bist_start),
-    .bist_done   (bist_done),
-    .bist_fail   (bist_fail)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .tap_tck      (tap_tck),
+    .tap_trst_n   (tap_trst_n),
+    .tap_select   (mbist_select),
+    .tap_start    (mbist_start),
+    .status_done  (mbist_done),
+    .status_fail  (mbist_fail),
+    .bist_select  (bist_select),
+    .bist_claimed (bist_claimed),
+    .bist_start   (bist_start),
+    .bist_done    (bist_done),
+    .bist_fail    (bist_fail)
   );
 
   // ==========================================================================
@@ -440,6 +442,7 @@ module ses_top
     .stream_rst_n   (core_rst_n_stream),
     .port_rst_n     (port_rst_n),
     .test_mode      (test_mode),
+    .bist_claimed   (bist_claimed),
     .stream_valid   (stream_valid),
     .stream_first   (stream_first),
     .stream_last    (stream_last),

@@ -102,7 +102,7 @@ reason = "BIST done of all slices from clk to tck"
 [[crossing]]
 scheme = "qualified"
 from   = ["*u_slice.bist_fail"]
-reason = "the fail bits hold while DONE is high, and the synchronized DONE gates them into MBIST_STATUS"
+reason = "the fail bits hold while DONE is high; tck copies them in the first cycle of the synchronized DONE and shows DONE three edges later, by when a clear before the copy has taken DONE low"
 
 # ----------------------------------------------------------------------------
 # Scan
