@@ -111,8 +111,8 @@ Reset       Clears                                       Timing
 ==========  ===========================================  ========================================
 rst_n       ingest, router, the slices (queues, runs,    Two-flop synchronizer on both edges.
             mergers, BIST controllers and their          Port flops change at the third ``clk``
-            results), egress and link credits, the BIST  edge and the core at the fourth, so
-            sequencer, the clk side of the crossings     ``clk`` must run for four edges.
+            results), egress and link credits            edge and the core at the fourth, so
+                                                         ``clk`` must run for four edges.
                                                          Low for at least two ``clk`` edges.
 hresetn     the AHB-Lite registers (CTRL, a flush        Synchronous to a running ``hclk``, as
             request not yet passed to the core)          AHB-Lite specifies.
@@ -156,8 +156,9 @@ rules of the interface specification, section 4.2. It must do the following:
   beat per cycle while the whole credit round trip, those four edges
   included, stays within 64 cycles.
 
-``egress_link_up`` is also low while ``test_mode`` is high, so a receiver never
-counts scan data as beats.
+``egress_link_up`` is also low while ``test_mode`` is high, and from
+MBIST_CTRL.SELECT until the next core reset, so a receiver never counts scan
+or BIST data as beats.
 
 5 Power
 =======
@@ -210,7 +211,7 @@ The values of the test pins in each mode are listed below.
 Mode      test_mode    scan_en    clk         Note
 ========  ===========  =========  ==========  ====================================
 func      0            0          1.1 GHz     ``hclk`` and ``tap_tck`` run
-shift     1            1          100 MHz     every scanned register on ``clk``
+shift     1            1          100 MHz     ``scan_en`` timed with 4 ns
 capture   1            0          1.1 GHz     at-speed pulses, ``scan_out`` low
 ========  ===========  =========  ==========  ====================================
 
@@ -224,10 +225,10 @@ capture.
 
 In the test modes ``rst_n`` reaches the core through the first synchronizer
 stage only and is timed on ``clk``, and ``egress_link_up`` is held low.
-``test_mode`` and ``scan_en`` are held constant in each mode by case analysis,
-so no path from them is timed, and they must settle before the next ``clk``
-edge. ``test_mode`` is changed only while ``rst_n`` is low, so leaving test
-mode takes a core reset. The TAP is not scanned, so ``tap_trst_n`` is held low during scan test,
+``test_mode`` is held constant in each mode by case analysis, and it is
+changed only while ``rst_n`` is low, so leaving test mode takes a core reset.
+``scan_en`` is an input on ``clk`` in shift with the 4 ns budget of the other
+scan ports, and is held low in capture. The TAP is not scanned, so ``tap_trst_n`` is held low during scan test,
 which keeps MBIST_CTRL at zero.
 
 6.2 TAP and memory BIST

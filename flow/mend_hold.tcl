@@ -61,15 +61,31 @@ proc fastest_loads {end_pin depth} {
   return $loads
 }
 
+# A path with no setup check has infinite slack, which expr cannot subtract
+proc finite_slack {slack} {
+  return [expr {$slack eq "INF" ? 1.0e9 : $slack}]
+}
+
 proc mend_hold {hold_margin setup_margin cells spef {limit 20}} {
   set block [ord::get_db_block]
   set ends {}
-  # Slacks are in the SDC's unit, ps
-  foreach path_end [find_timing_paths -path_delay min -group_path_count $limit \
+  set scan_enables 0
+  # Slacks are in the SDC's unit, ps. Scan enables are left to hold repair,
+  # which delays scan_en on its shared branches, and their paths have no
+  # setup check outside shift.
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 \
                       -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.001}]] {
-    lappend ends [get_full_name [get_property $path_end endpoint]]
+    set end_pin [get_property $path_end endpoint]
+    set iterm [expr {[get_property $end_pin is_port] ? "NULL" : [sta::sta_to_db_pin $end_pin]}]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SE"} {
+      if {[llength $ends] < $limit} {
+        lappend ends [get_full_name $end_pin]
+      }
+    } else {
+      incr scan_enables
+    }
   }
-  puts "mend_hold: [llength $ends] endpoints below $hold_margin ps of hold"
+  puts "mend_hold: [llength $ends] endpoints below $hold_margin ps of hold, and $scan_enables scan enables left to hold repair"
   set mended 0
   foreach end_name $ends {
     foreach corner {SS FF} {
@@ -85,14 +101,14 @@ proc mend_hold {hold_margin setup_margin cells spef {limit 20}} {
     set best_setup -INF
     foreach load_name [fastest_loads $end_pin 6] {
       set load [get_pins $load_name]
-      set setup_before [get_property $load slack_max]
+      set setup_before [finite_slack [get_property $load slack_max]]
       set iterm [sta::sta_to_db_pin $load]
       set net [$iterm getNet]
       lassign [[$iterm getInst] getLocation] x y
       $iterm disconnect
       $iterm connect $net
       set hold_0 [get_property $end_pin slack_min]
-      set setup_0 [get_property $load slack_max]
+      set setup_0 [finite_slack [get_property $load slack_max]]
       foreach cell $cells {
         set master [[ord::get_db] findMaster $cell]
         if {$master eq "NULL"} {
@@ -107,7 +123,7 @@ proc mend_hold {hold_margin setup_margin cells spef {limit 20}} {
         [$buffer findITerm Y] connect $output
         $iterm connect $output
         set hold [expr {$hold_before + [get_property $end_pin slack_min] - $hold_0}]
-        set setup [expr {$setup_before - ($setup_0 - [get_property [get_pins mend_hold_try/Y] slack_max])}]
+        set setup [expr {$setup_before - ($setup_0 - [finite_slack [get_property [get_pins mend_hold_try/Y] slack_max]])}]
         $iterm disconnect
         $iterm connect $net
         odb::dbInst_destroy $buffer

@@ -30,6 +30,12 @@ set clock_tree_built 1
 set repair_all_modes 1
 open_stage_corners $build_dir/eco_unfilled.odb $::env(SLICE_SDC) {SS FF}
 
+# scan_en is timed in shift alone, as an input on clk. Its hold to the scan
+# enables of registers on late leaves missed by up to 28.0 ps at SS (30
+# endpoints) on the first database built with it timed, so this round
+# repairs that hold as well. Its setup stays to the shift mode.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
 set eco_input        eco_unfilled
 set eco_output       touchup
 set eco_reroute      changed

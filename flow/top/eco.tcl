@@ -22,6 +22,12 @@ set repair_all_modes 1
 open_stage_corners $build_dir/route_unfilled.odb $::env(TOP_SDC) {SS FF} \
   [dict create SS $::env(SLICE_LIB_SS) FF $::env(SLICE_LIB_FF)]
 
+# scan_en is timed in shift alone, as an input on clk, and the slice's
+# first database with it timed missed its hold to the scan enables by up to
+# 28.0 ps at SS. This round repairs that hold as well; its setup stays to
+# the shift mode.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Nets between slices
 # ----------------------------------------------------------------------------

@@ -67,6 +67,12 @@ set clock_tree_built 1
 set repair_all_modes 1
 open_stage_corners $build_dir/eco_unfilled.odb $::env(TOP_SDC) {SS TT FF} \
   [dict create SS $::env(SLICE_LIB_SS) TT $::env(SLICE_LIB_TT) FF $::env(SLICE_LIB_FF)]
+
+# scan_en is timed in shift alone, as an input on clk, and the slice's
+# first database with it timed missed its hold to the scan enables by up to
+# 28.0 ps at SS. This round repairs that hold as well; its setup stays to
+# the shift mode.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_thread_count $route_threads
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/eco_after.spef
@@ -126,6 +132,7 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
   puts "touchup: [llength $ends] endpoints below $hold_margin ps of hold"
   set mended 0
   set short 0
+  set scan_enables 0
   foreach end_name $ends {
     set end_pin [get_pins $end_name]
     set hold_before [get_property $end_pin slack_min]
@@ -135,6 +142,11 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
     }
     set iterm [sta::sta_to_db_pin $end_pin]
     set net [$iterm getNet]
+    # The repair round's hold repair delays scan_en on its shared branches
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      incr scan_enables
+      continue
+    }
     # The round holds the nets between slices as they are
     if {[$net isDoNotTouch]} {
       puts [format "touchup: %s, hold %.1f ps, on a net held as it is" $end_name $hold_before]
@@ -178,7 +190,7 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
       $end_name $hold_before $setup_before [llength $chosen] [lindex $chosen 0] $best_hold]
     incr mended
   }
-  puts "touchup: $mended endpoints delayed, $short of them short of $hold_margin ps"
+  puts "touchup: $mended endpoints delayed, $short of them short of $hold_margin ps; $scan_enables scan enables left to the repair round"
   return $mended
 }
 
