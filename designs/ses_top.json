@@ -76,10 +76,11 @@
    "+test=reset_core",
    "+test=reset_ahb",
    "+test=reset_tap",
-   "+test=ahb_regs",
    "+test=tap_mbist",
    "+test=keys",
-   "+test=flush_order"
+   "+test=flush_order",
+   "+test=ahb_regs,mbist_traffic,mbist_core_reset,flush_core_reset,ahb_reset_values,tap_update_edge",
+   "+test=mbist_status_reset +stuck_bank=g_row[1].g_column[1].u_slice.g_bank[2]"
   ]
  },
  "spec": "doc/spec.rst",

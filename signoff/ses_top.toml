@@ -7,7 +7,8 @@ design  = "designs/ses_top.json"
 patience = 4
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = "tb/gate/fakeram_256x64.v"
 
 # The slice's views come from its own flow. An early run can point them at a
 # view of the placed slice with -D slice_views=FOLDER.

@@ -13,12 +13,31 @@ module ses_tb;
   localparam int          MAX_TAGS         = 1 << 18;
   localparam int          RUN_TAGS         = 128;
   localparam int          LINK_BUFFER      = 64;
-  localparam int          MAX_FLUSHES      = 32;
+  localparam int          MAX_FLUSHES      = 128;
   localparam int          MAX_ERRORS       = 10;
   localparam int          SIGNAL_SETTLE    = 24;
+  localparam longint      HCLK_PERIOD_PS   = 2000;
 
   // March C- makes ten accesses to each of 256 words, once for each of two backgrounds
   localparam int          MBIST_MIN_CYCLES = 10 * 256 * 2;
+
+  // BIST claim and TAP update
+  localparam int          CLAIM_LINK_CYCLES      = 20;
+  localparam int          CLAIM_WATCH_CYCLES     = 6000;
+  localparam int          UPDATE_READY_CYCLES    = 10;
+  localparam int          READY_HOLD_CYCLES      = 200;
+  localparam int          RELEASE_READY_CYCLES   = 40;
+  localparam int          BIST_IDLE_CYCLES       = 7000;
+  localparam int          CORE_RESET_CYCLES      = 6;
+
+  // Step 7 readout with bank 2 of slice 5 failing (bits 0, 1 and 34)
+  localparam logic [49:0] MBIST_STATUS_BANK_FAIL = 50'h0000400000003;
+  localparam string       STUCK_BANK             = "g_row[1].g_column[1].u_slice.g_bank[2]";
+
+  // Register snapshots and flush cases
+  localparam int          SNAPSHOT_AGE_HCLK      = 32;
+  localparam int          HCLK_HISTORY           = 64;
+  localparam int          FLUSH_RESET_CASES      = 40;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -173,7 +192,7 @@ module ses_tb;
     hclk = 1'b0;
     #0.373;
     forever begin
-      #1.0 hclk = ~hclk;
+      #(HCLK_PERIOD_PS / 2000.0) hclk = ~hclk;
     end
   end
 
@@ -191,8 +210,11 @@ module ses_tb;
   // Bench state
   // ==========================================================================
 
+  // A run may hold several tests, each with its own errors and time limit
   int          errors        = 0;
   string       test_name     = "workload";
+  string       test_names    [$];
+  realtime     test_start_ns = 0.0;
   realtime     watchdog_ns   = 200000.0;
 
   longint      cycle         = 0;
@@ -257,6 +279,7 @@ module ses_tb;
   logic [127:0] beat_key     = '0;
   logic [127:0] beat_handle  = '0;
   int          beat_index    [4];
+  logic [3:0]  lanes_fixed   = 4'b1111;
   bit          flush_on_take = 1'b0;
   bit          ready_sampled = 1'b0;
   bit          take_seen     = 1'b0;
@@ -289,6 +312,17 @@ module ses_tb;
   int          select_cycles = 0;
   bit          credit_error_expected = 1'b0;
 
+  // flush markers seen at ingest
+  bit          marker_watch  = 1'b0;
+  bit          marker_ready  = 1'b0;
+  int          marker_count  = 0;
+
+  // counts at each hclk edge, for reads that may return a value up to 32 hclk cycles old
+  longint      hclk_cycle    = 0;
+  longint      in_history    [HCLK_HISTORY];
+  longint      out_history   [HCLK_HISTORY];
+  int          busy_history  [HCLK_HISTORY];
+
   // TAP model
   tap_state_t  tap_state     = TLR;
   longint      tap_capture_cycle = 0;
@@ -310,7 +344,7 @@ module ses_tb;
     end
   endtask
 
-  task automatic finish_test();
+  task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -322,9 +356,9 @@ module ses_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog: run did not end within %0.0f ns", watchdog_ns));
-        finish_test();
+      if ($realtime - test_start_ns > watchdog_ns) begin
+        fail($sformatf("watchdog: test did not end within %0.0f ns of its start", watchdog_ns));
+        finish_run();
       end
     end
   end
@@ -462,8 +496,10 @@ module ses_tb;
       run_start[d] = dest_arrivals[d];
     end
     sb_suspend            = 1'b0;
-    bist_dirty            = 1'b0;
     credit_error_expected = 1'b0;
+
+    // A SELECT still high at the reset keeps the banks claimed after it
+    bist_dirty = select_shadow;
   endtask
 
   task automatic record_taken();
@@ -630,7 +666,7 @@ module ses_tb;
     bit          ok;
     int          h;
     random_bits = rand_lane();
-    beat_lanes  = lanes_random ? random_bits[3:0] : 4'b1111;
+    beat_lanes  = lanes_random ? random_bits[3:0] : lanes_fixed;
     beat_key    = {rand_lane(), rand_lane(), rand_lane(), rand_lane()};
     beat_handle = {rand_lane(), rand_lane(), rand_lane(), rand_lane()};
     for (int i = 0; i < 4; i++) begin
@@ -848,6 +884,17 @@ module ses_tb;
     core_up_prev = core_up;
   end
 
+  // With ENABLE high, SELECT low and light traffic to one destination, the
+  // input buffer does not fill in the short time from a flush write until
+  // FLUSH_PENDING falls, so a fall of ingest_ready while the port flops are
+  // out of reset is a flush marker there
+  always @(negedge clk) begin
+    if (marker_watch && ports_sync && marker_ready && ingest_ready === 1'b0) begin
+      marker_count++;
+    end
+    marker_ready = ports_sync && ingest_ready === 1'b1;
+  end
+
   // ready must not follow valid within a cycle
   always @(negedge clk) begin
     #0.05;
@@ -948,6 +995,14 @@ module ses_tb;
     rdata = ahb_hrdata;
     @(posedge hclk);
   endtask
+
+  // count history
+  always @(posedge hclk) begin
+    in_history[hclk_cycle % HCLK_HISTORY]   = cnt_in;
+    out_history[hclk_cycle % HCLK_HISTORY]  = cnt_out;
+    busy_history[hclk_cycle % HCLK_HISTORY] = outstanding;
+    hclk_cycle++;
+  end
 
   task automatic hclk_wait(input int count);
     repeat (count) @(posedge hclk);
@@ -1122,14 +1177,21 @@ module ses_tb;
     end
   endtask
 
+  // SELECT takes effect at the falling TCK edge in Update-DR, before the scan ends
   task automatic mbist_ctrl(input bit select, input bit start);
     logic [63:0] dout;
     tap_load_ir(IR_MBIST_CTRL);
-    tap_dr(2, {62'h0, start, select}, dout);
-    select_shadow = select;
-    if (select) begin
-      bist_dirty = 1'b1;
-    end
+    fork
+      tap_dr(2, {62'h0, start, select}, dout);
+      begin
+        wait (tap_state == UPD_DR);
+        @(negedge tap_tck);
+        select_shadow = select;
+        if (select) begin
+          bist_dirty = 1'b1;
+        end
+      end
+    join
   endtask
 
   task automatic stop_tck();
@@ -1156,6 +1218,63 @@ module ses_tb;
     tap_load_ir(IR_MBIST_STATUS);
     tap_dr(50, 64'h0, dout);
     status = dout[49:0];
+  endtask
+
+  // DR scan that stops TCK low right after the falling edge in Update-DR;
+  // gives the clk cycle of that edge
+  task automatic tap_dr_stop_in_update(input int bits, input logic [63:0] din, output longint fall_cycle);
+    bit ignored;
+    if (tap_state != RTI) begin
+      fail($sformatf("TAP not in Run-Test/Idle before a DR scan (%s)", tap_state.name()));
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, din[i], ignored);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+
+    tck_run = 1'b0;
+    @(negedge tap_tck);
+    fall_cycle = cycle;
+    tap_tms    = 1'b0;
+  endtask
+
+  // From Run-Test/Idle to Test-Logic-Reset with TMS high; TCK stops low
+  // right after the falling edge in Test-Logic-Reset
+  task automatic tap_stop_in_logic_reset(output longint fall_cycle);
+    bit ignored;
+    repeat (3) tap_step(1'b1, 1'b0, ignored);
+    if (tap_state != TLR) begin
+      fail($sformatf("TAP not in Test-Logic-Reset after three cycles with TMS high (%s)", tap_state.name()));
+    end
+
+    tck_run = 1'b0;
+    @(negedge tap_tck);
+    fall_cycle = cycle;
+    tap_tms    = 1'b0;
+  endtask
+
+  // TCK runs again with TMS low, and the TAP ends in Run-Test/Idle
+  task automatic tap_restart();
+    bit ignored;
+    tck_run = 1'b1;
+    tap_step(1'b0, 1'b0, ignored);
+  endtask
+
+  // DONE read with one-bit scans must stay 0 until the given cycle
+  task automatic expect_done_low(input longint until_cycle, input longint release_cycle, input string what);
+    logic [63:0] dout;
+    tap_load_ir(IR_MBIST_STATUS);
+    while (cycle < until_cycle) begin
+      tap_dr(1, 64'h0, dout);
+      if (dout[0] !== 1'b0) begin
+        fail($sformatf("%s: MBIST_STATUS.DONE reads 1 at Capture-DR %0d cycles after the core reset ended (no START edge since)",
+                       what, tap_capture_cycle - release_cycle));
+        return;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1188,6 +1307,14 @@ module ses_tb;
     @(posedge clk);
     #(clk_period_ns * 0.41);
     rst_n = 1'b1;
+  endtask
+
+  // rst_n low for the given number of clk edges
+  task automatic core_reset_pulse(input int edges, output longint release_cycle);
+    core_reset_assert();
+    clk_wait(edges - 1);
+    core_reset_release();
+    release_cycle = cycle;
   endtask
 
   // TRST is driven high and then low at power-up, because a level held from time 0
@@ -2203,9 +2330,9 @@ module ses_tb;
 
     // MBIST on an idle core
     tap_load_ir(IR_MBIST_CTRL);
+    bist_dirty = 1'b1;
     tap_dr(2, 64'h1, dout);
     select_shadow = 1'b1;
-    bist_dirty    = 1'b1;
     tap_dr(2, 64'h3, dout);
     if (dout[1:0] !== 2'b01) fail($sformatf("MBIST_CTRL captured %02b, expected 01", dout[1:0]));
     start_cycle = tap_update_cycle;
@@ -2484,22 +2611,428 @@ module ses_tb;
   endtask
 
   // ==========================================================================
-  // Run selection
+  // Run: BIST claim of the banks during traffic
   // ==========================================================================
 
-  initial begin
-    for (int d = 0; d < 64; d++) begin
-      dest_arrivals[d] = 0;
-      run_open[d]      = 1'b0;
-      run_len[d]       = 0;
-      run_start[d]     = 0;
-      run_last_key[d]  = 32'h0;
-      run_min_index[d] = 0;
-      run_max_index[d] = 0;
+  task automatic test_mbist_traffic();
+    logic [63:0] dout;
+    longint      select_cycle;
+    longint      release_cycle;
+    int          link_up_cycles;
+    int          valid_cycles;
+
+    watchdog_ns = 40000.0;
+    bring_up(1'b1, 1'b1);
+    rx_drain_pct = 100;
+    traffic_random('1, 1'b0);
+    clk_wait(2500);
+
+    // steps 1 to 3 during traffic
+    tap_logic_reset();
+    mbist_ctrl(1'b1, 1'b0);
+    select_cycle = tap_update_cycle;
+
+    // step 4, link watched
+    link_up_cycles = 0;
+    valid_cycles   = 0;
+    fork
+      begin
+        tap_dr(2, 64'h3, dout);
+        if (dout[1:0] !== 2'b01) begin
+          fail($sformatf("step 4: MBIST_CTRL captured %02b, expected 01", dout[1:0]));
+        end
+      end
+      begin
+        while (cycle < select_cycle + CLAIM_LINK_CYCLES) begin
+          @(negedge clk);
+        end
+        if (egress_link_up !== 1'b0) begin
+          fail($sformatf("egress_link_up still high %0d cycles after the falling TCK edge in Update-DR of step 3 (SELECT = 1)",
+                         CLAIM_LINK_CYCLES));
+        end
+        while (cycle < select_cycle + CLAIM_LINK_CYCLES + CLAIM_WATCH_CYCLES) begin
+          if (egress_link_up !== 1'b0) begin
+            link_up_cycles++;
+          end
+          if (egress_valid !== 1'b0) begin
+            valid_cycles++;
+          end
+          @(negedge clk);
+        end
+      end
+    join
+    if (link_up_cycles != 0 || valid_cycles != 0) begin
+      fail($sformatf("SELECT set during traffic: egress_link_up high in %0d and egress_valid high in %0d of the %0d cycles after the link had to fall",
+                     link_up_cycles, valid_cycles, CLAIM_WATCH_CYCLES));
     end
-    for (int i = 0; i < 4; i++) begin
-      beat_index[i] = 0;
+
+    // step 8 and core reset
+    mbist_ctrl(1'b0, 1'b0);
+    core_reset_pulse(CORE_RESET_CYCLES, release_cycle);
+    clk_wait(8);
+    wait_link(16);
+    clk_wait(1000);
+    final_drain(30000, "mbist_traffic");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset with SELECT, and with START, held
+  // ==========================================================================
+
+  task automatic test_mbist_core_reset();
+    logic [63:0] dout;
+    longint      release_cycle;
+    longint      watch_end;
+    longint      taken_before;
+    longint      done_cycle;
+    int          high_cycles;
+    bit          done;
+    bit          ignored;
+
+    watchdog_ns = 60000.0;
+    bring_up(1'b1, 1'b1);
+    rx_drain_pct = 100;
+    tap_step(1'b0, 1'b0, ignored);
+    traffic_random('1, 1'b0);
+    clk_wait(300);
+
+    // SELECT through a core reset
+    mbist_ctrl(1'b1, 1'b0);
+    clk_wait(40);
+    taken_before = taken_total;
+    high_cycles  = 0;
+    watch_end    = 64'h7FFF_FFFF_FFFF_FFFF;
+    fork
+      begin
+        core_reset_pulse(CORE_RESET_CYCLES, release_cycle);
+        watch_end = release_cycle + READY_HOLD_CYCLES;
+      end
+      begin
+        while (cycle < watch_end) begin
+          @(negedge clk);
+          if (ingest_ready !== 1'b0) begin
+            high_cycles++;
+          end
+        end
+      end
+    join
+    if (high_cycles != 0 || taken_total != taken_before) begin
+      fail($sformatf("SELECT = 1 through a core reset: ingest_ready high in %0d cycles and %0d tags taken up to %0d cycles after the release",
+                     high_cycles, taken_total - taken_before, READY_HOLD_CYCLES));
     end
+
+    // core reset during a run
+    mbist_ctrl(1'b1, 1'b1);
+    clk_wait(1000);
+    core_reset_pulse(CORE_RESET_CYCLES, release_cycle);
+    expect_done_low(release_cycle + BIST_IDLE_CYCLES, release_cycle, "core reset during a run, START held");
+
+    // core reset after a run
+    mbist_ctrl(1'b1, 1'b0);
+    mbist_ctrl(1'b1, 1'b1);
+    mbist_wait_done(40000, done_cycle, done);
+    if (!done) begin
+      fail("MBIST_STATUS.DONE not set 40000 cycles after START");
+    end
+    core_reset_pulse(CORE_RESET_CYCLES, release_cycle);
+    expect_done_low(release_cycle + BIST_IDLE_CYCLES, release_cycle, "core reset after a completed run, START held");
+
+    // banks returned, traffic again
+    mbist_ctrl(1'b0, 1'b0);
+    core_reset_pulse(CORE_RESET_CYCLES, release_cycle);
+    clk_wait(8);
+    wait_link(16);
+    clk_wait(500);
+    final_drain(30000, "mbist_core_reset");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset just before Capture-DR of the status read
+  // ==========================================================================
+
+  task automatic test_mbist_status_reset();
+    logic [63:0] dout;
+    string       stuck_text;
+    longint      done_cycle;
+    bit          done;
+    int          offsets [5];
+
+    watchdog_ns = 100000.0;
+    stuck_text  = "";
+    void'($value$plusargs("stuck_bank=%s", stuck_text));
+    if (stuck_text != STUCK_BANK) begin
+      fail($sformatf("run needs +stuck_bank=%s, so that the SRAM model fails bank 2 of slice 5", STUCK_BANK));
+    end
+    bring_up(1'b1, 1'b1);
+
+    // steps 1 to 7, DONE polled
+    tap_logic_reset();
+    mbist_ctrl(1'b1, 1'b0);
+    tap_dr(2, 64'h3, dout);
+    mbist_wait_done(40000, done_cycle, done);
+    tap_dr(50, 64'h0, dout);
+    if (dout[49:0] !== MBIST_STATUS_BANK_FAIL) begin
+      fail($sformatf("step 7 with bank 2 of slice 5 faulty: MBIST_STATUS %013h, expected %013h", dout[49:0], MBIST_STATUS_BANK_FAIL));
+    end
+
+    // core reset before Capture-DR
+    offsets = '{5, 12, 20, 28, 35};
+    foreach (offsets[i]) begin
+      tap_load_ir(IR_MBIST_CTRL);
+      tap_dr(2, 64'h1, dout);
+      tap_dr(2, 64'h3, dout);
+      mbist_wait_done(40000, done_cycle, done);
+      if (!done) begin
+        fail("MBIST_STATUS.DONE not set 40000 cycles after START");
+      end
+      tap_load_ir(IR_MBIST_STATUS);
+      fork
+        tap_dr(50, 64'h0, dout);
+        begin
+          wait (tap_state == SEL_DR);
+          clk_wait(offsets[i] - 1);
+          core_reset_assert();
+          clk_wait(1);
+          core_reset_release();
+        end
+      join
+      if (dout[49:0] !== MBIST_STATUS_BANK_FAIL && dout[49:0] !== '0) begin
+        fail($sformatf("core reset %0d cycles into the status scan: MBIST_STATUS %013h, expected %013h or 0",
+                       offsets[i], dout[49:0], MBIST_STATUS_BANK_FAIL));
+      end else begin
+        $display("mbist_status_reset: core reset %0d cycles into the status scan: %013h", offsets[i], dout[49:0]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: flush write followed by a short core reset
+  // ==========================================================================
+
+  task automatic test_flush_core_reset();
+    logic [31:0] status;
+    logic [5:0]  dest;
+    longint      release_cycle;
+    int          delay_hclk;
+    int          width;
+    int          from;
+    int          found;
+
+    watchdog_ns = 80000.0;
+    bring_up(1'b0, 1'b1);
+    rx_drain_pct = 100;
+
+    // one destination, lane 0 only
+    dest        = 6'd19;
+    lanes_fixed = 4'b0001;
+    offer_pct   = 15;
+
+    // Each round of ten cases covers every delay and width, and starts one
+    // hclk cycle later than the round before, which moves the write against clk
+    for (int c = 0; c < FLUSH_RESET_CASES; c++) begin
+      delay_hclk = c % 5;
+      width      = 2 + (c / 5) % 2;
+
+      // STATUS read back to back
+      traffic_random(64'h1 << dest, 1'b0);
+      hclk_wait(c / 10);
+      repeat (4) ahb_read(ADDR_STATUS, status);
+
+      // flush, then core reset
+      marker_count = 0;
+      marker_watch = 1'b1;
+      ahb_write(ADDR_CTRL, 32'h3);
+      hclk_wait(delay_hclk);
+      core_reset_pulse(width, release_cycle);
+      clk_wait(8);
+      wait_link(16);
+      wait_flush_marker(2000);
+      marker_watch = 1'b0;
+      if (marker_count > 1) begin
+        fail($sformatf("flush %0d, core reset of %0d cycles %0d hclk cycles after the write: %0d flush markers at ingest for one flush",
+                       c, width, delay_hclk, marker_count));
+      end
+
+      // one full run without flush
+      stop_ingest(2000);
+      do_flush(1'b1);
+      wait_drained(4000);
+      from = done_run_dest.size();
+      key_queue.delete();
+      push_dest(dest, RUN_TAGS);
+      offer_pct = 100;
+      send_queue(2000);
+      offer_pct = 15;
+      wait_drained(4000);
+      count_runs(from, dest, RUN_TAGS, found);
+      if (done_run_dest.size() - from != 1 || found != 1) begin
+        fail($sformatf("flush %0d, core reset of %0d cycles %0d hclk cycles after the write: %0d tags with no flush left as %0d runs, expected one full run",
+                       c, width, delay_hclk, RUN_TAGS, done_run_dest.size() - from));
+      end
+    end
+    lanes_fixed = 4'b1111;
+    offer_pct   = 100;
+    check_registers("flush_core_reset");
+  endtask
+
+  // ==========================================================================
+  // Run: register reads right after hresetn alone
+  // ==========================================================================
+
+  task automatic check_count_read(input string name, input logic [31:0] value, input longint oldest, input longint newest);
+    if (value == 0 || longint'(value) < oldest || longint'(value) > newest) begin
+      fail($sformatf("first reads after hresetn: %s reads %0d, the running core counted %0d to %0d in the last %0d hclk cycles",
+                     name, value, oldest, newest, SNAPSHOT_AGE_HCLK));
+    end
+  endtask
+
+  task automatic test_ahb_reset_values();
+    logic [63:0] mask;
+    logic [31:0] seal_before;
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint      read_hclk;
+    int          oldest;
+    bit          busy_throughout;
+
+    watchdog_ns = 30000.0;
+    bring_up(1'b0, 1'b1);
+    rx_drain_pct = 100;
+
+    // two destinations per slice
+    mask = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      mask[8 * slice +: 2] = 2'b11;
+    end
+    traffic_random(mask, 1'b0);
+    clk_wait(1400);
+    ahb_read(ADDR_SEAL_MAX, seal_before);
+    if (seal_before == 0) begin
+      fail("SEAL_MAX is 0 after 1400 cycles of traffic to 16 destinations");
+    end
+    clk_wait(100);
+
+    // hresetn alone
+    @(negedge hclk);
+    hresetn       = 1'b0;
+    enable_shadow = 1'b0;
+    hclk_wait(2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+
+    // First address phase in the first cycle after the release. Each bound
+    // goes back one more hclk cycle, because a snapshot shows the counts of
+    // one clk cycle before it was taken.
+    read_hclk = hclk_cycle;
+    oldest    = int'((read_hclk - SNAPSHOT_AGE_HCLK - 1) % HCLK_HISTORY);
+    ahb_transfer(1'b1, 1'b1, HTRANS_NONSEQ, 1'b1, 1'b0, ADDR_TAGS_IN, 32'h0, SIZE_WORD, data);
+    check_count_read("TAGS_IN", data, in_history[oldest], cnt_in);
+
+    read_hclk = hclk_cycle;
+    busy_throughout = 1'b1;
+    for (int age = 0; age <= SNAPSHOT_AGE_HCLK + 1; age++) begin
+      if (busy_history[(read_hclk - age) % HCLK_HISTORY] == 0) begin
+        busy_throughout = 1'b0;
+      end
+    end
+    ahb_read(ADDR_STATUS, data);
+    expected = ST_CORE_READY | ST_LINK_UP | (busy_throughout ? ST_BUSY : 32'h0);
+    if ((data & (busy_throughout ? 32'h1F : 32'h17)) !== expected) begin
+      fail($sformatf("first reads after hresetn: STATUS reads %08h, expected %08h in bits 4 to 0 from the running core", data, expected));
+    end
+
+    read_hclk = hclk_cycle;
+    oldest    = int'((read_hclk - SNAPSHOT_AGE_HCLK - 1) % HCLK_HISTORY);
+    ahb_read(ADDR_TAGS_OUT, data);
+    check_count_read("TAGS_OUT", data, out_history[oldest], cnt_out);
+
+    ahb_read(ADDR_SEAL_MAX, data);
+    if (data[11:0] < seal_before[11:0]) begin
+      fail($sformatf("first reads after hresetn: SEAL_MAX reads %0d, below the %0d read before it", data[11:0], seal_before[11:0]));
+    end
+
+    // ENABLE again and drain
+    ahb_write(ADDR_CTRL, 32'h1);
+    clk_wait(500);
+    final_drain(30000, "ahb_reset_values");
+  endtask
+
+  // ==========================================================================
+  // Run: MBIST_CTRL update on the falling edge of TCK
+  // ==========================================================================
+
+  task automatic test_tap_update_edge();
+    longint      fall_cycle;
+    longint      release_cycle;
+    int          wrong_cycles;
+    bit          ignored;
+
+    watchdog_ns = 30000.0;
+    bring_up(1'b1, 1'b1);
+    rx_drain_pct = 100;
+    tap_step(1'b0, 1'b0, ignored);
+    traffic_random('1, 1'b0);
+    clk_wait(300);
+
+    // TCK stopped in Update-DR
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_dirty = 1'b1;
+    tap_dr_stop_in_update(2, 64'h1, fall_cycle);
+    select_shadow = 1'b1;
+    while (cycle < fall_cycle + UPDATE_READY_CYCLES) begin
+      @(negedge clk);
+    end
+    if (ingest_ready !== 1'b0) begin
+      fail($sformatf("ingest_ready still high %0d cycles after the falling TCK edge in Update-DR that loaded SELECT = 1 (TCK stopped low)",
+                     UPDATE_READY_CYCLES));
+    end
+    wrong_cycles = 0;
+    while (cycle < fall_cycle + UPDATE_READY_CYCLES + READY_HOLD_CYCLES) begin
+      if (ingest_ready !== 1'b0) begin
+        wrong_cycles++;
+      end
+      @(negedge clk);
+    end
+    if (wrong_cycles != 0) begin
+      fail($sformatf("ingest_ready high in %0d of %0d cycles with SELECT = 1 loaded and TCK stopped", wrong_cycles, READY_HOLD_CYCLES));
+    end
+
+    // TCK stopped in Test-Logic-Reset
+    tap_restart();
+    clk_wait(40);
+    ingest_on = 1'b0;
+    tap_stop_in_logic_reset(fall_cycle);
+    select_shadow = 1'b0;
+    while (cycle < fall_cycle + RELEASE_READY_CYCLES) begin
+      @(negedge clk);
+    end
+    wrong_cycles = 0;
+    while (cycle < fall_cycle + RELEASE_READY_CYCLES + READY_HOLD_CYCLES) begin
+      if (ingest_ready !== 1'b1) begin
+        wrong_cycles++;
+      end
+      @(negedge clk);
+    end
+    if (wrong_cycles != 0) begin
+      fail($sformatf("ingest_ready low in %0d of %0d cycles from %0d cycles after the falling TCK edge in Test-Logic-Reset (SELECT not cleared, TCK stopped low)",
+                     wrong_cycles, READY_HOLD_CYCLES, RELEASE_READY_CYCLES));
+    end
+
+    // core reset, TCK and traffic again
+    core_reset_pulse(CORE_RESET_CYCLES, release_cycle);
+    clk_wait(8);
+    wait_link(16);
+    tap_restart();
+    traffic_random('1, 1'b0);
+    clk_wait(1000);
+    final_drain(30000, "tap_update_edge");
+  endtask
+
+  // ==========================================================================
+  // Tests in sequence
+  // ==========================================================================
+
+  task automatic power_up_inputs();
     rst_n         = 1'b0;
     hresetn       = 1'b0;
     tap_trst_n    = 1'b1;
@@ -2520,25 +3053,218 @@ module ses_tb;
     ahb_hsize     = SIZE_WORD;
     ahb_hready    = 1'b1;
     ahb_haddr     = 12'h0;
+  endtask
 
-    void'($value$plusargs("test=%s", test_name));
-    $display("ses_tb: run %s, clk period %0.3f ns", test_name, clk_period_ns);
-    case (test_name)
-      "workload":    test_workload();
-      "cold_flush":  test_cold_flush();
-      "column3":     test_column3();
-      "credit_link": test_credit_link();
-      "reset_core":  test_reset_core();
-      "reset_ahb":   test_reset_ahb();
-      "reset_tap":   test_reset_tap();
-      "ahb_regs":    test_ahb_regs();
-      "tap_mbist":   test_tap_mbist();
-      "keys":        test_keys();
-      "flush_order": test_flush_order();
-      default:       fail($sformatf("unknown run %s", test_name));
-    endcase
-    $display("ses_tb: %s: %0d tags taken, %0d beats, %0d runs checked", test_name, taken_total, beats_total, done_runs);
-    finish_test();
+  // Every variable of the bench back to its power-up value. The clock
+  // counters, the reset synchronizer model and the TAP state model are left
+  // alone, since they follow the clocks, rst_n and TRST.
+  task automatic clear_bench_state();
+    // random streams
+    rng_key  = 32'h1234_5678;
+    rng_lane = 32'h9E37_79B9;
+    rng_link = 32'h2545_F491;
+
+    // scoreboard and run tracking
+    tags_issued = 0;
+    cnt_in      = 0;
+    cnt_out     = 0;
+    cnt_runs    = 0;
+    taken_total = 0;
+    outstanding = 0;
+    for (int d = 0; d < 64; d++) begin
+      dest_arrivals[d] = 0;
+      run_open[d]      = 1'b0;
+      run_len[d]       = 0;
+      run_start[d]     = 0;
+      run_last_key[d]  = 32'h0;
+      run_min_index[d] = 0;
+      run_max_index[d] = 0;
+    end
+    done_runs = 0;
+    done_run_dest.delete();
+    done_run_len.delete();
+    done_run_low.delete();
+    sb_suspend = 1'b0;
+    bist_dirty = 1'b0;
+
+    // flush windows
+    flush_count = 0;
+
+    // ingest source
+    ingest_on        = 1'b0;
+    gen_mode         = GEN_RANDOM;
+    lanes_random     = 1'b0;
+    offer_pct        = 100;
+    dest_mask        = '1;
+    key_queue.delete();
+    beat_valid       = 1'b0;
+    beat_taken       = 1'b0;
+    beat_lanes       = '0;
+    beat_key         = '0;
+    beat_handle      = '0;
+    for (int i = 0; i < 4; i++) begin
+      beat_index[i] = 0;
+    end
+    lanes_fixed      = 4'b1111;
+    flush_on_take    = 1'b0;
+    take_seen        = 1'b0;
+    first_take_cycle = -1;
+
+    // link receiver
+    credit_pool      = 0;
+    credit_sent      = 1'b0;
+    credit_counts    = 1'b0;
+    rx_to_grant      = 0;
+    rx_buffer        = 0;
+    rx_drain_pct     = 100;
+    rx_link_seen     = 1'b0;
+    rx_noise         = 1'b0;
+    extra_credit     = 1'b0;
+    probe_request    = 1'b0;
+    probe_active     = 1'b0;
+    probe_capture    = 0;
+    probe_count      = 0;
+    beats_total      = 0;
+    firsts_total     = 0;
+    first_beat_cycle = -1;
+    granted_at_first = -1;
+    granted_since_up = 0;
+
+    // register shadows and flush markers
+    enable_shadow         = 1'b0;
+    select_shadow         = 1'b0;
+    enable_low_cycles     = 0;
+    select_cycles         = 0;
+    credit_error_expected = 1'b0;
+    marker_watch          = 1'b0;
+    marker_ready          = 1'b0;
+    marker_count          = 0;
+
+    // count history and TAP scans
+    for (int i = 0; i < HCLK_HISTORY; i++) begin
+      in_history[i]   = 0;
+      out_history[i]  = 0;
+      busy_history[i] = 0;
+    end
+    tap_update_cycle = 0;
+  endtask
+
+  // Time in which clk and hclk both make a whole number of cycles
+  function automatic longint clock_common_ps();
+    longint period_ps;
+    longint a;
+    longint b;
+    longint rest;
+    period_ps = longint'($rtoi(clk_high * 1000.0 + 0.5)) + longint'($rtoi(clk_low * 1000.0 + 0.5));
+    a = period_ps;
+    b = HCLK_PERIOD_PS;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return period_ps / a * HCLK_PERIOD_PS;
+  endfunction
+
+  // Between two tests of a run, TCK stops and TRST, hresetn and rst_n fall
+  // in turn. The bench is cleared only once the core is in reset and the
+  // link is down, so that no beat or credit of the test before reaches it.
+  // The next test starts where clk and hclk stand as at time 0, just after
+  // the falling clk edge there, so that it drives the same stimulus at the
+  // same clock phases as when it runs alone.
+  task automatic reset_between_tests();
+    realtime now_ns;
+    longint  now_ps;
+    longint  common_ps;
+
+    ingest_on     = 1'b0;
+    probe_request = 1'b0;
+    extra_credit  = 1'b0;
+    rx_noise      = 1'b0;
+
+    stop_tck();
+    tap_trst_n = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    core_reset_assert();
+    clk_wait(8);
+
+    // $realtime is read into a variable first, because in the expression
+    // below Verilator gives it in whole ns
+    now_ns    = $realtime;
+    now_ps    = longint'($rtoi(now_ns * 1000.0 + 0.5));
+    common_ps = clock_common_ps();
+    #(real'((now_ps / common_ps + 1) * common_ps - now_ps) / 1000.0 + 0.001);
+    clear_bench_state();
+    power_up_inputs();
+  endtask
+
+  // names of +test, separated by commas
+  task automatic split_test_list(input string text);
+    int first;
+    first = 0;
+    test_names.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  // The tests of +test in order; a run ends with the first that fails
+  initial begin
+    string test_list;
+
+    clear_bench_state();
+    power_up_inputs();
+
+    test_list = "workload";
+    void'($value$plusargs("test=%s", test_list));
+    split_test_list(test_list);
+    $display("ses_tb: run %s, clk period %0.3f ns", test_list, clk_period_ns);
+
+    foreach (test_names[n]) begin
+      test_name     = test_names[n];
+      errors        = 0;
+      watchdog_ns   = 200000.0;
+      test_start_ns = $realtime;
+      if (n > 0) begin
+        reset_between_tests();
+        test_start_ns = $realtime;
+        $display("ses_tb: test %s from %0.3f ns", test_name, $realtime);
+      end
+
+      case (test_name)
+        "workload":           test_workload();
+        "cold_flush":         test_cold_flush();
+        "column3":            test_column3();
+        "credit_link":        test_credit_link();
+        "reset_core":         test_reset_core();
+        "reset_ahb":          test_reset_ahb();
+        "reset_tap":          test_reset_tap();
+        "ahb_regs":           test_ahb_regs();
+        "tap_mbist":          test_tap_mbist();
+        "keys":               test_keys();
+        "flush_order":        test_flush_order();
+        "mbist_traffic":      test_mbist_traffic();
+        "mbist_core_reset":   test_mbist_core_reset();
+        "mbist_status_reset": test_mbist_status_reset();
+        "flush_core_reset":   test_flush_core_reset();
+        "ahb_reset_values":   test_ahb_reset_values();
+        "tap_update_edge":    test_tap_update_edge();
+        default:              fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("ses_tb: %s: %0d tags taken, %0d beats, %0d runs checked", test_name, taken_total, beats_total, done_runs);
+      if (errors != 0) begin
+        break;
+      end
+    end
+    finish_run();
   end
 
 endmodule
