@@ -16,13 +16,13 @@ OPENROAD      ?= openroad
 SCAN_TRACE    := scripts/write_scan_chains.py scripts/sim_scan_trace.py
 
 .PHONY: scan-chains scan-chains-bad scan-shift-slice scan-shift-top scan-shift-bad mbist-gate \
-        mbist-gate-bad reset-x reset-x-bad sim-checks sim-bad-inputs sim-netlist
+        mbist-gate-bad reset-x reset-x-bad reset-x-gate reset-x-gate-bad sim-checks sim-bad-inputs sim-netlist
 
-SIM_CHECKS := scan-shift-slice scan-shift-top mbist-gate reset-x
+SIM_CHECKS := scan-shift-slice scan-shift-top mbist-gate reset-x reset-x-gate
 
 sim-checks: $(SIM_CHECKS)
 
-sim-bad-inputs: scan-chains-bad scan-shift-bad mbist-gate-bad reset-x-bad
+sim-bad-inputs: scan-chains-bad scan-shift-bad mbist-gate-bad reset-x-bad reset-x-gate-bad
 
 # ----------------------------------------------------------------------------
 # Scan chain files
@@ -117,6 +117,19 @@ reset-x-bad:
 	@! scripts/sim_reset_x.sh "reset-x, egress reset removed:" $(SIM_BUILD)/reset_x_bad $(SIM_BUILD)/reset_x_bad/ses_egress.sv \
 	  || { echo "reset-x-bad FAIL: missing reset passed"; exit 1; }
 	@echo "reset-x-bad PASS: the missing reset was found"
+
+# The same run on the netlists of both levels
+reset-x-gate:
+	@RESET_X_NETLISTS="$(TOP_NETLIST) $(SLICE_NETLIST)" scripts/sim_reset_x.sh reset-x-gate $(SIM_BUILD)/reset_x_gate
+
+# The egress link register with a floating data input
+reset-x-gate-bad:
+	@mkdir -p $(SIM_BUILD)/reset_x_gate_bad
+	@python3 scripts/sim_bad_inputs.py link-float $(TOP_NETLIST) $(SIM_BUILD)/reset_x_gate_bad/top.v
+	@! RESET_X_NETLISTS="$(SIM_BUILD)/reset_x_gate_bad/top.v $(SLICE_NETLIST)" \
+	  scripts/sim_reset_x.sh "reset-x-gate, link register floating:" $(SIM_BUILD)/reset_x_gate_bad \
+	  || { echo "reset-x-gate-bad FAIL: the floating register passed"; exit 1; }
+	@echo "reset-x-gate-bad PASS: the floating register was found"
 
 # ----------------------------------------------------------------------------
 # Netlist of a database

@@ -68,10 +68,24 @@ def remove_egress_reset(lines):
     sys.exit("sim_bad_inputs: stream FIFO reset not found")
 
 
+# The egress link register of the top netlist takes a floating data input
+def float_link_register(lines):
+    for number, line in enumerate(lines):
+        if re.match(r"^\s*\w+\s+\\u_egress\.link_up_q\S*\s*\(", line):
+            end = number
+            while not lines[end].rstrip().endswith(");"):
+                end += 1
+            data_line, match = pin_net(lines, (number, end), "D")
+            lines[data_line] = lines[data_line].replace(match.group(0), ".D(1'bz)")
+            return f"data input of the egress link register at line {number + 1} left floating"
+    sys.exit("sim_bad_inputs: egress link register not found")
+
+
 FAULTS = {
     "si-swap": swap_scan_inputs,
     "se-low": scan_enable_low,
     "egress-reset": remove_egress_reset,
+    "link-float": float_link_register,
 }
 
 

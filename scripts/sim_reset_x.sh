@@ -4,7 +4,8 @@
 # ============================================================================
 
 # sim_reset_x.sh NAME OUT_DIR [REPLACEMENT_FILES...]
-# A replacement file stands in for the RTL file of the same name.
+# A replacement file stands in for the RTL file of the same name. With
+# RESET_X_NETLISTS="TOP SLICE" the run takes those netlists instead of the RTL.
 
 set -o pipefail
 name=$1
@@ -20,6 +21,33 @@ verdict() {
 }
 
 mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+if [ -n "${RESET_X_NETLISTS:-}" ]; then
+  read -r top_netlist slice_netlist <<< "$RESET_X_NETLISTS"
+  for netlist in "$top_netlist" "$slice_netlist"; do
+    [ -f "$netlist" ] || { echo "no netlist $netlist"; verdict FAIL; }
+  done
+  python3 "$root/scripts/sim_cells.py" "$root/tb/gate/asap7_seq_cells.v" "$out/cells.v" || verdict FAIL
+  python3 "$root/scripts/sim_netlist_names.py" "$slice_netlist" "$out/slice.v" || verdict FAIL
+  python3 "$root/scripts/sim_netlist_names.py" "$top_netlist" "$out/top.v" || verdict FAIL
+  echo "netlists $top_netlist and $slice_netlist"
+  iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb "$out/cells.v" "$out/slice.v" "$out/top.v" \
+    "$root/tb/gate/fakeram_256x64.v" "$root/tb/gate/reset_x_tb.sv" > "$out/icarus.log" 2>&1 \
+    || { tail -20 "$out/icarus.log"; verdict FAIL; }
+  vvp -n "$out/reset_x.vvp" > "$out/run.log" 2>&1
+  grep -v "finish called" "$out/run.log"
+  grep -q "^RESET X PASS" "$out/run.log" || verdict FAIL
+  verdict PASS
+fi
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
 files=""
 for file in $(python3 -c "import json;print(' '.join(json.load(open('$root/designs/ses_top.json'))['files']))"); do
   chosen="$root/$file"
