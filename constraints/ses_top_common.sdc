@@ -136,7 +136,11 @@ if {!$in_shift_mode} {
   # chain's far end missed by 592.1 ps at scan_in[1] and 526.4 ps at
   # scan_out[6] (runs/closure_pass.rst, section 7), on paths that carry no
   # data outside shift. Their hold stays timed.
-  set_false_path -setup -from [get_ports scan_in*]
+  # Before the scan stitch the scan_in ports drive nothing
+  set scan_in_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
+  if {[llength $scan_in_loads] > 0} {
+    set_false_path -setup -from [get_ports scan_in*]
+  }
   set_false_path -setup -to [get_ports scan_out*]
   # Slice scan inputs: the next slice's first scan flop, or its lockup latch
   set_false_path -setup -to [get_pins -of_objects [get_cells -filter "ref_name == ses_slice" *] \
