@@ -118,6 +118,12 @@ proc remove_chain {iterm made} {
   $iterm connect $net
 }
 
+# A path with no setup check outside shift (scan_en into a slice) has
+# infinite slack, which expr cannot subtract
+proc finite_slack {slack} {
+  return [expr {$slack eq "INF" ? 1.0e9 : $slack}]
+}
+
 proc delay_hold_endpoints {hold_margin setup_margin chains} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 \
@@ -136,7 +142,7 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
   foreach end_name $ends {
     set end_pin [get_pins $end_name]
     set hold_before [get_property $end_pin slack_min]
-    set setup_before [get_property $end_pin slack_max]
+    set setup_before [finite_slack [get_property $end_pin slack_max]]
     if {$hold_before >= $hold_margin} {
       continue
     }
@@ -155,14 +161,14 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
     $iterm disconnect
     $iterm connect $net
     set hold_0 [get_property $end_pin slack_min]
-    set setup_0 [get_property $end_pin slack_max]
+    set setup_0 [finite_slack [get_property $end_pin slack_max]]
     set chosen {}
     set best_hold $hold_before
     set best {}
     foreach chain $chains {
       set made [insert_chain $iterm $chain touchup_try]
       set hold [expr {$hold_before + [get_property $end_pin slack_min] - $hold_0}]
-      set setup [expr {$setup_before - ($setup_0 - [get_property $end_pin slack_max])}]
+      set setup [expr {$setup_before - ($setup_0 - [finite_slack [get_property $end_pin slack_max]])}]
       remove_chain $iterm $made
       if {$setup < $setup_margin} {
         break
