@@ -4,8 +4,9 @@ Sort-and-seal sender: design review
 
 The plan was reviewed against the requirements before design work started, and
 again later by reading the plan and the requirements. The outline was reviewed
-once more when it changed (section 3), and the bank access stage when it was
-added (section 4). Each fault found is listed below with its failing case, its
+once more when it changed (section 3), the bank access stage when it was
+added (section 4), and the reset crossings, the BIST's hold on the banks and
+the TAP once the design was laid out (section 5). Each fault found is listed below with its failing case, its
 severity, the fix as built or asked for and the test or run that covers it.
 Bench runs are named by their ``+test`` value, and the model run is
 ``make model``.
@@ -377,3 +378,38 @@ the specification's seal-time sum from 288 to 296 cycles (section 6.1), and the
 bench's budget for the lone 127-tag runs with it. B3: the bound follows the
 specification. B4: the specification's section 5.2 now says that a pair shares
 its ce, we and addr registers.
+
+5 Review of the reset crossings and the BIST isolation
+======================================================
+
+The laid-out design was run through cases that the interface specification
+and IEEE 1149.1 decide: MBIST during traffic, a reset of one domain while the
+other keeps a handshake or a level, and TCK stopped low after an update. The
+faults found are listed below. Each was mended in the RTL of commit 612366d,
+and each bench run named fails on the RTL before it and passes on it.
+
+===  ===========================================  ========  ===========================================  ==============================
+No.  Failing case                                 Severity  Fix                                          Covered by
+===  ===========================================  ========  ===========================================  ==============================
+C1   MBIST started during traffic: the slices'    high      egress_link_up and egress_valid stay low     mbist_traffic
+     streams run on, and about 46 complete runs             from the clk-domain SELECT until the next
+     of BIST data leave with the link up                    core reset, so the receiver drops the open
+     (descending, repeated and foreign keys).               runs.
+C2   A core reset with SELECT high clears the     medium    The clk side of SELECT, START and the start  mbist_core_reset
+     clk side of SELECT and START: ingest opens             edge takes no core reset.
+     for three cycles, and a held START runs
+     March C- again.
+C3   A core reset just before Capture-DR of       medium    tck copies the fail bits in the first cycle  mbist_status_reset
+     MBIST_STATUS after a failing run reads                 of the synchronized DONE and shows DONE
+     DONE with no fail bit (0x0000000000001).               three edges later.
+C4   A flush written just before a core reset     medium    The clk side of the flush handshake takes    flush_core_reset
+     is carried out twice.                                  no core reset, and the hclk side of its
+                                                            acknowledge no hresetn.
+C5   After hresetn alone, STATUS and the counts   medium    The snapshot loop and CORE_READY keep        ahb_reset_values
+     read zero for three cycles while the core              running through hresetn, and are cleared
+     runs.                                                  only when both domains are in reset.
+C6   With TCK stopped low after Update-DR,        low       The instruction register and MBIST_CTRL      tap_update_edge
+     SELECT waits for the next rising edge.                 load and clear on the falling TCK edge.
+C7   scan_en is held by case analysis in every    medium    The shift mode times it on clk with the      ``slack`` in both levels'
+     mode, so no path from it is timed.                     scan ports' 4 ns budget.                     sign-off (shift)
+===  ===========================================  ========  ===========================================  ==============================

@@ -200,10 +200,11 @@ Scan is full except the TAP. The top has eight chains. Chain ``i`` runs from
 ``scan_in[i]`` through its own top segment, a lockup latch and a gate on
 ``scan_en``, then through chain ``i`` of every slice in the order (0,0), (1,0),
 (1,1), (0,1), (0,2), (1,2), (1,3), (0,3) as (row, column), and leaves slice
-(0,3) at ``scan_out[i]`` (``flow/top/scan_stitch.tcl``). The stitch of commit
-5339c34 gave chains of 12,152 to 12,154 flops, with top segments of 1,296 to
-1,298 flops (run record "Top: scan stitching, clock trees and the trunk",
-section 1). A full load at 100 MHz therefore takes about 122 us.
+(0,3) at ``scan_out[i]`` (``flow/top/scan_stitch.tcl``). The final netlists
+of the build that is handed off (RTL of 612366d, flow of 2b3e204, run record
+"Closure pass on the 2:1 outline", section 14) have chains of 12,886 to
+12,896 flops, with top segments of 1,342 to 1,344 flops and slice chains of
+1,443 or 1,444. A full load at 100 MHz therefore takes about 129 us.
 
 The values of the test pins in each mode are listed below.
 

@@ -2,10 +2,10 @@
 Sort-and-seal sender: simulation checks
 =========================================
 
-Three simulation checks cover what the sign-off command does not: a scan shift
+Four simulation checks cover what the sign-off command does not: a scan shift
 through every chain of a level's netlist, MBIST started and read back through
-the TAP on the netlists of both levels together, and a four-state reset run of
-the RTL in Icarus. Each is a make target that prints one PASS or FAIL line and
+the TAP on the netlists of both levels together, and a four-state reset run in
+Icarus, of the RTL and of the netlists of both levels together. Each is a make target that prints one PASS or FAIL line and
 exits non-zero on a fail, a missing file or a tool error. Each has a second
 target that feeds it faulty inputs and passes only when every one of them
 fails.
@@ -26,12 +26,15 @@ scan-shift-top     top and slice netlists, top       Verilator, two-state, no de
                    chain file
 mbist-gate         top and slice netlists            Verilator, two-state, no delays
 reset-x            RTL of ses_top and the slice      Icarus, four-state
+reset-x-gate       top and slice netlists            Icarus, four-state, no delays
 scan-chains-bad    a slice netlist with one chain    as scan-chains
                    cut
 scan-shift-bad     faulty copies of the slice        as scan-shift-slice
                    netlist
 mbist-gate-bad     faulty SRAM models                as mbist-gate
 reset-x-bad        a faulty copy of ses_egress.sv    as reset-x
+reset-x-gate-bad   a top netlist whose egress link   as reset-x-gate
+                   register has a floating input
 =================  ================================  ====================================
 
 The netlists default to ``build/ses_slice/final.v`` and ``build/ses_top/final.v``.
@@ -178,7 +181,24 @@ length and inversion equal those of the chain file and no bit differs.
 2.4 Results
 -----------
 
-The results on the placed slice are given below. The run time includes the
+The results on the final netlists of the build of run record "Closure pass on
+the 2:1 outline", section 14 (RTL of 612366d, flow of 2b3e204), are given
+below.
+
+==========================  ===============================================
+Item                        Final netlists, section 14
+==========================  ===============================================
+slice chains                8 of 1,443 or 1,444 flops, no bit error,
+                            scan-shift-slice PASS in 52 s
+top chains                  12,886 to 12,896 flops (top segments of 1,342
+                            to 1,344 and 8 slice chains), max/min 1.0008,
+                            no chain inverts, no bit error
+verdict                     scan-shift-top PASS in 200 s (26,432 shift
+                            cycles, 512 pattern bits a chain)
+==========================  ===============================================
+
+The earlier results below are kept for the netlists they name. The results on
+the placed slice are given below. The run time includes the
 Verilator build of about 50 s.
 
 ==========================  ===============================================
@@ -305,8 +325,12 @@ of two backgrounds) and 30,000.
 3.2 Results
 -----------
 
-The results are given below. The routed netlists do not exist yet, so the run
-was made on the placed ones.
+On the final netlists of the build of run record "Closure pass on the 2:1
+outline", section 14, the run gave MBIST_STATUS 0x0000000000001 (DONE alone) after 5,308 core
+cycles from START to DONE, and mbist-gate passed in 377 s with the build.
+
+The earlier results are given below. The routed netlists did not exist then,
+so the run was made on the placed ones.
 
 =======================  ==================================================
 Item                     Placed top and slice netlists
@@ -403,8 +427,16 @@ egress_first, egress_last, egress_lanes, egress_dest  while ``egress_valid`` is 
 4.3 Results
 -----------
 
-reset-x passes with 25,591 samples, none unknown, in about 2.5 minutes
-(elaboration 14 s, Icarus build 14 s, simulation about 100 s).
+reset-x passes on the RTL of commit 612366d with 25,591 samples, none
+unknown, in 49 s. reset-x-gate runs the same bench on the top and slice
+netlists, with the cell models of section 1 and the SRAM model of section
+1.2, in Icarus: on the synthesized top of that commit with the final slice
+it passed with 25,591 samples, none unknown, in 285 s, and on the final
+netlists of both levels of run record "Closure pass on the 2:1 outline",
+section 14, it passed with 25,591 samples, none unknown, in 319 s.
+reset-x-gate-bad leaves the data input of the egress link register of the
+top netlist floating; the run then fails with 5,162 of 25,591 samples
+unknown, as it must.
 
 reset-x-bad takes a copy of ``ses_egress.sv`` in which the reset of the stream
 FIFO pointers and fill counts is removed (``if (!rst_n)`` made ``if (1'b0)``).
@@ -414,9 +446,7 @@ credits arrive, and the run fails with 5,087 of 25,591 samples unknown.
 5 Open points
 =============
 
-The routed netlists of both levels have not been simulated yet, and no routed
-netlist has yet passed the chain trace. The limits of these checks are listed
-below.
+The limits of these checks are listed below.
 
 - The simulations have no delays, so they show connection and order, not
   shift hold. A lockup latch at a clock-tree crossing is counted, but whether
@@ -427,4 +457,4 @@ below.
 - Cell models are two-state in Verilator, so an unknown in a netlist shows
   only as a random value.
 - The reset run covers the RTL as elaborated by Yosys, not the RTL as read by
-  Icarus, and idle inputs only.
+  Icarus, and the netlists without delays, with idle inputs only.
