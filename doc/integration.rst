@@ -184,11 +184,11 @@ and the drop in the bumps and package is the chip's.
 Static IR drop must stay within 3% per rail at 1.25 times the greater of the
 throughput workload and BIST on all slices at once, with 3 mW counted for
 every active macro. Drop is linear in current, so the limit is 2.4% at the
-workload's power. It is shared as 0.6% in the slice and 1.8% in the top. The
-README's table of targets gives a slice drop of 0.31% at commit 5163087. The
-routed top of the same commit, built on the views of an earlier slice run,
-dropped 2.21% of VDD (run record "Closure pass on the 2:1 outline", section
-7). That is over the top's share, so the top grid is not yet closed.
+workload's power. It is shared as 0.6% in the slice and 1.8% in the top. In
+the whole sign-off runs of the build that is handed off (run record "Closure
+pass on the 2:1 outline", section 14) the slice dropped 0.36%, and the top
+1.64% of VDD and 1.52% of VSS, each within its share. These figures rest on
+the typical-only SRAM view and are estimates.
 
 6 Test access
 =============
@@ -291,5 +291,8 @@ and the SDC derates it by 10%, so every timing path to or from a macro pin in
 every mode, the SRAM's share of the power, and the IR drop and BIST power
 figures that rest on them are estimates.
 
-The top is not signed off yet. The slice is not signed off either, and every
-open item of both levels stands in ``signoff/pending`` with its figure.
+The slice is signed off. The top is not signed off yet, and every open item
+stands in ``signoff/pending`` with its figure. Among them, ``scan_en`` reaches
+every ``scan_out`` 2.4 ns later than the 4 ns input and output budgets allow
+in shift, so until this is closed the tester must allow that much more time
+after ``scan_en`` changes before it strobes ``scan_out``.
