@@ -600,3 +600,23 @@ each run that decided something is in the file named in the last column.
      - 0 (routing and drc pass)
      - 7,555
      - closure_pass.rst
+   * - slice, rebuilt from synthesis with scan_en timed in shift and its hold repaired by the second round (RTL of 612366d, flow of 2b3e204)
+     - ses_slice
+     - whole sign-off run (SIGNOFF PASS, --record)
+     - +0.20 (func SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (routing and drc pass)
+     - 8,958
+     - closure_pass.rst
+   * - top, reset crossings and BIST isolation, scan_en timed in shift, rebuilt from synthesis (RTL of 612366d, flow of 2b3e204)
+     - ses_top
+     - whole sign-off run (SIGNOFF FAIL: routing, levels row; open slack, clocks, electrical, record)
+     - -6.4 (func SS); -2,369.9 output setup in shift
+     - -0.013 (func SS)
+     - -20.9 (SS)
+     - 0
+     - 2 shorts (routing); drc passes
+     - 7,538
+     - closure_pass.rst
