@@ -482,8 +482,8 @@ hresetn while a flush is pending                 the request is withdrawn unless
                                                  marker was already inserted
 core reset while a flush is acknowledged         one marker, inserted before the
                                                  reset
-core reset within a TCK cycle of the Capture-DR  the completed result, or zero
-of MBIST_STATUS
+core reset up to four TCK cycles before the      the completed result, or zero
+Capture-DR of MBIST_STATUS
 ===============================================  ===================================
 
 8 Slice ports
