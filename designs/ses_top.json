@@ -74,13 +74,13 @@
    "+test=column3",
    "+test=credit_link",
    "+test=reset_core",
-   "+test=reset_ahb",
-   "+test=reset_tap",
+   "+test=reset_ahb,reset_tap,bist_link_rise",
    "+test=tap_mbist",
    "+test=keys",
    "+test=flush_order",
    "+test=ahb_regs,mbist_traffic,mbist_core_reset,flush_core_reset,ahb_reset_values,tap_update_edge",
-   "+test=mbist_status_reset +stuck_bank=g_row[1].g_column[1].u_slice.g_bank[2]"
+   "+test=mbist_status_reset +stuck_bank=g_row[1].g_column[1].u_slice.g_bank[2]",
+   "+test=power_up_reads +period_ns=4.0 +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/spec.rst",

@@ -22,6 +22,7 @@ module ses_ahb_regs
   // Core, clk domain
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_pin,
   output logic         ctrl_enable,
   output logic         flush_request,
   input  logic         flush_taken,
@@ -227,7 +228,10 @@ module ses_ahb_regs
   // new request, so it is stable whenever hclk reads it. The loop keeps
   // running through a core reset, so values taken in reset are zero, and
   // through hresetn, so the first read after it returns the running core's
-  // values. Only a reset of both domains, as at power-up, clears it.
+  // values. Only a reset of both domains, as at power-up, clears it: hresetn
+  // low while hclk sees the rst_n pin low. At power-up both are low together
+  // across at least three hclk edges (integration notes 3.2), so the clear
+  // starts at the third.
   logic                     snapshot_req_q;
   logic                     snapshot_ack_hclk;
   logic                     snapshot_req_clk;
@@ -258,20 +262,51 @@ module ses_ahb_regs
   assign busy = (tags_in_q != tags_out_q);
 
   // Core reset as seen from hclk
+  // The rst_n pin is synchronized on its own, since the core reset comes
+  // three clk edges after it and holds its power-up value until then. A
+  // reset of both domains also clears CORE_READY, which then follows the
+  // core reset.
   logic core_ready;
+  logic pin_ready;
   logic both_reset;
+
+  ses_sync u_pin_ready_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .async_in (rst_n_pin),
+    .sync_out (pin_ready)
+  );
+
+  assign both_reset = ~hresetn & ~pin_ready;
+
+  // The clear holds for seven hclk cycles after the reset of both domains.
+  // With a clk period of at most twice the hclk period, the clk side has by
+  // then followed the cleared request through its three flops, and the core
+  // reset, which holds its power-up value for three clk edges, has reached
+  // u_core_ready_sync. hresetn therefore needs no more than the three edges
+  // in which hclk sees rst_n low.
+  logic [2:0] clear_hold_q;
+  logic       loop_clear;
+
+  always_ff @(posedge hclk) begin
+    if (both_reset) begin
+      clear_hold_q <= 3'd7;
+    end else if (clear_hold_q != 3'd0) begin
+      clear_hold_q <= clear_hold_q - 3'd1;
+    end
+  end
+
+  assign loop_clear = both_reset | (clear_hold_q != 3'd0);
 
   ses_sync u_core_ready_sync (
     .clk      (hclk),
-    .rst_n    (1'b1),
+    .rst_n    (~loop_clear),
     .async_in (rst_n),
     .sync_out (core_ready)
   );
 
-  assign both_reset = ~hresetn & ~core_ready;
-
   always_ff @(posedge hclk) begin
-    if (both_reset) begin
+    if (loop_clear) begin
       snapshot_req_q <= 1'b0;
     end else if (snapshot_req_q == snapshot_ack_hclk) begin
       snapshot_req_q <= ~snapshot_req_q;
@@ -296,15 +331,24 @@ module ses_ahb_regs
     end
   end
 
-  ses_sync u_snapshot_ack_sync (
-    .clk      (hclk),
-    .rst_n    (~both_reset),
-    .async_in (snapshot_ack_q),
-    .sync_out (snapshot_ack_hclk)
-  );
+  // The acknowledge clears high, so after a reset of both domains hclk waits
+  // until it has seen the clk side's acknowledge low, and so never takes an
+  // acknowledge left from power-up, or from before the reset, as the answer
+  // to its first request.
+  logic [1:0] snapshot_ack_sync_q;
 
   always_ff @(posedge hclk) begin
-    if (both_reset) begin
+    if (loop_clear) begin
+      snapshot_ack_sync_q <= 2'b11;
+    end else begin
+      snapshot_ack_sync_q <= {snapshot_ack_sync_q[0], snapshot_ack_q};
+    end
+  end
+
+  assign snapshot_ack_hclk = snapshot_ack_sync_q[1];
+
+  always_ff @(posedge hclk) begin
+    if (loop_clear) begin
       snapshot_hclk_q <= '0;
     end else if (snapshot_req_q && snapshot_ack_hclk) begin
       snapshot_hclk_q <= snapshot_clk_q;

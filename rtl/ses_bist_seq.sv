@@ -5,6 +5,7 @@
 module ses_bist_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        tap_tck,
   input  logic        tap_trst_n,
 
@@ -68,9 +69,13 @@ module ses_bist_seq (
 
   // Banks claimed since the last core reset
   // Once the BIST has had the banks, the stored runs are not trusted until
-  // the next core reset, so the link stays down until then.
+  // the next core reset, so the link stays down until then. The claim takes
+  // the port reset, one cycle ahead of the core reset, as the link flop that
+  // it holds down does: the egress registers the claim on arrival, so the
+  // copy that the link flop reads at the edge at which the ports leave reset
+  // is then already cleared, also after a reset of two edges.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       claimed_q <= select_sync;
     end else begin
       claimed_q <= claimed_q | select_sync;

@@ -144,6 +144,7 @@ module ses_top
     .ahb_hresp     (ahb_hresp),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_pin     (rst_n),
     .ctrl_enable   (ctrl_enable),
     .flush_request (flush_request),
     .flush_taken   (flush_taken),
@@ -186,6 +187,7 @@ module ses_top
   ses_bist_seq u_bist_seq (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .tap_tck      (tap_tck),
     .tap_trst_n   (tap_trst_n),
     .tap_select   (mbist_select),

@@ -57,7 +57,7 @@ max_delay_ns = 10.0
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "both edges of the core reset pass the two-flop reset synchronizer"
+reason = "both edges of rst_n pass two-flop synchronizers: the core reset synchronizer on clk, and on hclk the AHB registers' own, which tells a reset of both domains from hresetn alone"
 
 [[crossing]]
 scheme = "other"

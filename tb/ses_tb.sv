@@ -38,6 +38,7 @@ module ses_tb;
   localparam int          SNAPSHOT_AGE_HCLK      = 32;
   localparam int          HCLK_HISTORY           = 64;
   localparam int          FLUSH_RESET_CASES      = 40;
+  localparam int          POWER_UP_RESET_HCLK    = 3;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -3029,6 +3030,158 @@ module ses_tb;
   endtask
 
   // ==========================================================================
+  // Run: register reads after a power-up at the shortest resets
+  // ==========================================================================
+
+  // Pipelined reads, one address phase in each hclk cycle; aligned means the
+  // caller is already at a falling edge of hclk
+  task automatic ahb_read_burst(input bit aligned, input logic [11:0] addr [6], output logic [31:0] data [6]);
+    for (int i = 0; i <= 6; i++) begin
+      if (i > 0 || !aligned) begin
+        @(negedge hclk);
+      end
+      if (i < 6) begin
+        ahb_hsel   = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_hready = 1'b1;
+        ahb_hwrite = 1'b0;
+        ahb_haddr  = addr[i];
+        ahb_hsize  = SIZE_WORD;
+      end else begin
+        ahb_idle_inputs();
+      end
+      if (i > 0) begin
+        #0.8;
+        data[i-1] = ahb_hrdata;
+      end
+    end
+    @(posedge hclk);
+  endtask
+
+  // Integration notes 3.2: at power-up the three resets are asserted together
+  // and released in any order, with rst_n and hresetn both low across at
+  // least three hclk edges. The run starts from the power-up state, so this
+  // test goes first in its run. hresetn is released after exactly three hclk
+  // edges, and the six clk-domain registers are read back to back from the
+  // first hclk cycle after it, once with the core still in reset and once
+  // after rst_n has risen. No tag is offered. +power_up_hclk=N releases
+  // hresetn after N hclk edges, and +power_up_clk=N releases rst_n after N
+  // clk edges, alongside, for cases outside the limit.
+  task automatic test_power_up_reads();
+    logic [11:0] addr [6];
+    logic [31:0] data [6];
+    logic [31:0] expected;
+    logic [31:0] mask;
+    string       names [6];
+    int          hclk_edges;
+    int          clk_edges;
+
+    watchdog_ns = 20000.0;
+    if (test_start_ns > 1.0) begin
+      fail("power_up_reads needs the power-up state, so it goes first in its run");
+    end
+    addr       = '{ADDR_TAGS_IN, ADDR_STATUS, ADDR_TAGS_OUT, ADDR_RUNS_OUT, ADDR_SEAL_MAX, ADDR_SEAL_WAIT};
+    names      = '{"TAGS_IN", "STATUS", "TAGS_OUT", "RUNS_OUT", "SEAL_MAX", "SEAL_WAIT_MAX"};
+    hclk_edges = POWER_UP_RESET_HCLK;
+    clk_edges  = 0;
+    void'($value$plusargs("power_up_hclk=%d", hclk_edges));
+    void'($value$plusargs("power_up_clk=%d", clk_edges));
+
+    // all three resets low from time 0; TRST gets an edge (see bring_up)
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    #0.5;
+    tap_trst_n = 1'b0;
+    tap_tms    = 1'b1;
+    ahb_idle_inputs();
+
+    fork
+      if (clk_edges > 0) begin
+        repeat (clk_edges) @(posedge clk);
+        #(clk_period_ns * 0.41);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (hclk_edges) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+        ahb_read_burst(1'b1, addr, data);
+      end
+    join
+
+    // With the core still in reset STATUS reads zero; once rst_n has risen
+    // CORE_READY and LINK_UP may already show it
+    foreach (data[i]) begin
+      mask = (i == 1 && rst_n) ? ~(ST_CORE_READY | ST_LINK_UP) : 32'hFFFF_FFFF;
+      if ((data[i] & mask) !== 32'h0) begin
+        fail($sformatf("power-up, resets released after %0d hclk edges: %s reads %08h in the reads from the first hclk cycle after hresetn, expected 0",
+                       hclk_edges, names[i], data[i]));
+      end
+    end
+
+    // rst_n released, TRST released with TMS high
+    if (!rst_n) begin
+      core_reset_release();
+    end
+    tap_trst_n = 1'b1;
+    hclk_wait(SNAPSHOT_AGE_HCLK + 8);
+    ahb_read_burst(1'b0, addr, data);
+    foreach (data[i]) begin
+      expected = (i == 1) ? (ST_CORE_READY | ST_LINK_UP) : 32'h0;
+      if (data[i] !== expected) begin
+        fail($sformatf("power-up, core out of reset with no tag offered: %s reads %08h, expected %08h", names[i], data[i], expected));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: link rise after a BIST and a core reset of two edges
+  // ==========================================================================
+
+  // Interface 4.2: egress_link_up rises at the third clk edge after rst_n
+  // rises, together with ingest_ready, unless SELECT is still high. Each
+  // case starts March C- during traffic (steps 1 to 4 of interface 6.1),
+  // writes MBIST_CTRL = 00 (step 8) and then holds rst_n low across exactly
+  // two clk edges.
+  task automatic test_bist_link_rise();
+    logic [63:0] dout;
+    longint      release_cycle;
+    int          run_wait [3];
+    int          reset_wait [3];
+
+    watchdog_ns = 60000.0;
+    run_wait   = '{200, 2500, 6000};
+    reset_wait = '{50, 150, 250};
+    bring_up(1'b1, 1'b1);
+    rx_drain_pct = 100;
+    traffic_random('1, 1'b0);
+    clk_wait(300);
+
+    foreach (run_wait[i]) begin
+      tap_logic_reset();
+      mbist_ctrl(1'b1, 1'b0);
+      tap_dr(2, 64'h3, dout);
+      clk_wait(run_wait[i]);
+      mbist_ctrl(1'b0, 1'b0);
+      clk_wait(reset_wait[i]);
+      core_reset_pulse(2, release_cycle);
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge clk);
+        @(negedge clk);
+        if (cycle != release_cycle + edge_count) begin
+          fail($sformatf("bench: clk edge %0d after the release counted as %0d", edge_count, cycle - release_cycle));
+        end
+        if (ingest_ready !== (edge_count == 3) || egress_link_up !== (edge_count == 3)) begin
+          fail($sformatf("BIST %0d cycles, SELECT low %0d cycles, rst_n low across two edges: at clk edge %0d after rst_n rose ingest_ready is %b and egress_link_up %b, expected both %b",
+                         run_wait[i], reset_wait[i], edge_count, ingest_ready, egress_link_up, edge_count == 3));
+        end
+      end
+      clk_wait(300);
+    end
+    final_drain(30000, "bist_link_rise");
+  endtask
+
+  // ==========================================================================
   // Tests in sequence
   // ==========================================================================
 
@@ -3257,6 +3410,8 @@ module ses_tb;
         "flush_core_reset":   test_flush_core_reset();
         "ahb_reset_values":   test_ahb_reset_values();
         "tap_update_edge":    test_tap_update_edge();
+        "power_up_reads":     test_power_up_reads();
+        "bist_link_rise":     test_bist_link_rise();
         default:              fail($sformatf("unknown test %s", test_name));
       endcase
       $display("ses_tb: %s: %0d tags taken, %0d beats, %0d runs checked", test_name, taken_total, beats_total, done_runs);

@@ -196,7 +196,7 @@ foreach bterm [$block getBTerms] {
     lappend west_pins $name
   } elseif {[string match egress_* $name]} {
     lappend east_pins $name
-  } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
+  } elseif {[string match scan_in* $name] || [string match scan_out* $name] || $name eq "scan_en"} {
     continue
   } elseif {$name ne "clk"} {
     lappend south_pins $name
@@ -221,6 +221,10 @@ set_io_pin_constraint -pin_names [lmap index {2 3 4 5 6 7} {string cat "scan_in\
   -region bottom:$east_low-[expr {$width - $margin}]
 set_io_pin_constraint -pin_names [lmap index {0 1 2 3 4 5 6 7} {string cat "scan_out\[" $index "\]"}] \
   -region bottom:[expr {$last_column + 0.4 * $slice_width}]-[expr {$last_column + 0.6 * $slice_width}]
+# scan_en reaches every scan_out through slice (0,3)'s scan_out gates, so
+# its pin stands beside them
+set_io_pin_constraint -pin_names scan_en \
+  -region bottom:[expr {$last_column + 0.3 * $slice_width}]-[expr {$last_column + 0.4 * $slice_width}]
 
 set clock_x [expr {round(($width / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.240} -force_to_die_boundary
@@ -232,6 +236,30 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_swap.tcl]
+
+# In shift the path from scan_en through slice (0,3)'s scan_out gates to the
+# scan_out pins is combinational, with 2 ns between the scan ports' 4 ns
+# budgets, of which the slice takes 1.27 ns at SS. With that slice on one net
+# with the top's scan enables, repair made scan_en a series of 26 buffers
+# (2.8 ns; output setup -2,369.9 ps at SS, runs/closure_pass.rst section 14).
+# The slice therefore takes scan_en through a buffer of its own.
+set last_slice ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ses_slice" && [string map {\\ ""} [$inst getName]] eq "g_row\[0\].g_column\[3\].u_slice"} {
+    set last_slice $inst
+  }
+}
+if {$last_slice eq ""} {
+  error "slice (0,3) not found"
+}
+set last_slice_enable [odb::dbNet_create $block scan_en_last_slice]
+set last_slice_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_en_last_slice_buffer]
+set last_slice_pin    [$last_slice findITerm scan_en]
+$last_slice_pin disconnect
+$last_slice_pin connect $last_slice_enable
+[$last_slice_buffer findITerm A] connect $scan_enable
+[$last_slice_buffer findITerm Y] connect $last_slice_enable
+puts "scan_en: [$last_slice getName] takes it through scan_en_last_slice_buffer"
 
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */[join $tie_lo_cell /]] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */[join $tie_hi_cell /]] 0]
