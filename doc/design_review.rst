@@ -385,8 +385,10 @@ its ce, we and addr registers.
 The laid-out design was run through cases that the interface specification
 and IEEE 1149.1 decide: MBIST during traffic, a reset of one domain while the
 other keeps a handshake or a level, and TCK stopped low after an update. The
-faults found are listed below. Each was mended in the RTL of commit 612366d,
-and each bench run named fails on the RTL before it and passes on it.
+faults found are listed below. C1 to C7 were mended in the RTL of commit
+612366d; C8 and C9 came from those mends and were mended in the RTL of commit
+79e7d5f. Each bench run named fails on the RTL before its mend and passes on
+it.
 
 ===  ===========================================  ========  ===========================================  ==============================
 No.  Failing case                                 Severity  Fix                                          Covered by
@@ -412,4 +414,18 @@ C6   With TCK stopped low after Update-DR,        low       The instruction regi
      SELECT waits for the next rising edge.                 load and clear on the falling TCK edge.
 C7   scan_en is held by case analysis in every    medium    The shift mode times it on clk with the      ``slack`` in both levels'
      mode, so no path from it is timed.                     scan ports' 4 ns budget.                     sign-off (shift)
+C8   After a power-up with short resets, the      medium    Both domains count as in reset while         power_up_reads (+period_ns=4.0,
+     first reads of TAGS_IN to SEAL_WAIT_MAX                hresetn is low and hclk sees the rst_n pin   random start)
+     and STATUS return power-up values (the                 low through a synchronizer of its own. The
+     mend of C5 clears the snapshot loop only               clear holds seven hclk cycles longer, keeps
+     after the core reset has lasted two hclk               CORE_READY low and the snapshot acknowledge
+     edges, and takes a left-over acknowledge               high, so hclk waits for the clk side's
+     as an answer).                                         acknowledge to fall. At power-up rst_n and
+                                                            hresetn are both low across at least three
+                                                            hclk edges (integration notes 3.2).
+C9   After a BIST and a core reset of two edges,  medium    The BIST claim takes the port reset, one     bist_link_rise
+     egress_link_up rises one edge after                    cycle ahead of the core reset, as the link
+     ingest_ready (the mend of C1 clears the                flop does.
+     claim with the core reset, and the egress
+     reads a copy registered a cycle earlier).
 ===  ===========================================  ========  ===========================================  ==============================

@@ -122,10 +122,15 @@ tap_trst_n  TAP state, instruction (IDCODE) and          Asynchronous, needs no 
 ==========  ===========================================  ========================================
 
 No order of release is required, because each reset clears only its own
-domain and CTRL.ENABLE and MBIST_CTRL both reset to zero. The usual power-up
-order is the following:
+domain and CTRL.ENABLE and MBIST_CTRL both reset to zero. At power-up,
+``rst_n`` and ``hresetn`` are both low across at least three ``hclk`` edges:
+the AHB registers clear the status snapshot that they copy from the ``clk``
+domain only while ``hresetn`` is low and ``hclk`` has seen ``rst_n`` low, which
+takes two ``hclk`` edges. With shorter resets the first reads of the
+``clk``-domain registers can return power-up values. The usual power-up order is the following:
 
-1. Assert all three resets, with ``clk`` and ``hclk`` running.
+1. Assert all three resets, with ``clk`` and ``hclk`` running, and keep
+   ``rst_n`` and ``hresetn`` low across at least three ``hclk`` edges.
 2. Release ``tap_trst_n`` with ``tap_tms`` high. MBIST_CTRL.SELECT is then
    known to be low, so the banks stay with the slices.
 3. Release ``rst_n``. ``egress_link_up`` rises at the third ``clk`` edge.

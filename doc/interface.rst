@@ -41,6 +41,9 @@ rst_n       Both edges are synchronized to ``clk`` by two flip-flops. The port
             is low.
 hresetn     Asserted and released synchronously to ``hclk``, as AHB-Lite
             specifies. The AHB registers take it directly as a synchronous reset.
+            At power-up ``rst_n`` and ``hresetn`` are both low across at least
+            three ``hclk`` edges, so that the clk-domain registers of section
+            5.2 read zero from the first transfer.
 tap_trst_n  Resets the TAP controller, its instruction register and the
             MBIST_CTRL register at once, without a ``tap_tck`` edge.
 ==========  ======================================================================

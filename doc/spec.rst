@@ -180,6 +180,8 @@ every crossing goes through ``ses_sync`` or a handshake built from it. A
 synchronizer of another domain's level, and each side of a handshake, takes no
 reset of its own domain, unless both domains are in reset, as at power-up. A
 reset of one domain therefore never shows it a change of the other's state.
+The AHB registers take both domains as in reset while ``hresetn`` is low and
+``hclk`` sees the ``rst_n`` pin low through a synchronizer of its own.
 Each clock domain has its own reset, and each reset works differently, as
 listed below.
 
