@@ -27,6 +27,15 @@ set_case_analysis 0 [get_ports test_mode]
 # Port buffers first, so that placement sees the cells next to the pins
 buffer_ports -inputs -outputs
 
+# scan_en's port buffer drives every scan enable of the top; the buffer of
+# slice (0,3), through which scan_en reaches the scan_out pins, takes the pin
+# itself, so that repair does not hang it deep in that tree
+set scan_en_pin_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set last_slice_input [[[ord::get_db_block] findInst scan_en_last_slice_buffer] findITerm A]
+$last_slice_input disconnect
+$last_slice_input connect $scan_en_pin_net
+puts "scan_en: scan_en_last_slice_buffer on the pin's net [$scan_en_pin_net getName]"
+
 # Left free, the placer drew the egress credit error flag into the south
 # strip beside the AHB registers that read it, 250 um from the arbiter that
 # decides it, and its path missed by 483 ps at global route
