@@ -28,6 +28,16 @@ open_stage_corners $build_dir/route_unfilled.odb $::env(TOP_SDC) {SS FF} \
 # the shift mode.
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
+# The session times rst_n on clk, as the test modes do, without the func
+# mode's bound from the pin (constraints/ses_top_common.sdc). Its input delay,
+# counted from the reference register, then also meets the clk-to-hclk bound
+# at u_ahb_regs.u_pin_ready_sync, a pairing that no mode has (func bounds
+# the pin alone, and in the test modes hclk is no clock): -253.1 ps at global
+# route, which kept hold repair off the pin's net, where the test modes miss
+# hold at that synchronizer (-93.1 ps) and at the core reset synchronizer
+# (-47.6 ps) at SS. That setup pairing is cut here.
+set_false_path -setup -from [get_ports rst_n] -to [get_clocks hclk]
+
 # ----------------------------------------------------------------------------
 # Nets between slices
 # ----------------------------------------------------------------------------
