@@ -620,3 +620,23 @@ each run that decided something is in the file named in the last column.
      - 2 shorts (routing); drc passes
      - 7,538
      - closure_pass.rst
+   * - slice, whole sign-off run again on the RTL and bench of 79e7d5f (the slice's netlist and layout of section 14, unchanged)
+     - ses_slice
+     - whole sign-off run (SIGNOFF PASS, --record)
+     - +0.20 (func SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (routing and drc pass)
+     - 8,958
+     - closure_pass.rst
+   * - top, power-up reads and link rise mended, scan_en to slice (0,3) through its own buffer, rebuilt from synthesis (RTL of 79e7d5f, flow of b3a076c)
+     - ses_top
+     - whole sign-off run (SIGNOFF FAIL: crossings; open routing, slack, clocks, electrical, record)
+     - -53.3 (func SS); shift +122.8
+     - -0.072 (func SS)
+     - -17.5 (FF)
+     - 0
+     - 29 markers on M6 at slice (0,2)'s east edge (routing); drc passes
+     - 7,635
+     - closure_pass.rst
