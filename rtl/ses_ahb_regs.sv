@@ -285,25 +285,38 @@ module ses_ahb_regs
   // reset, which holds its power-up value for three clk edges, has reached
   // u_core_ready_sync. hresetn therefore needs no more than the three edges
   // in which hclk sees rst_n low.
-  logic [2:0] clear_hold_q;
+  //
+  // The two synchronizers that hclk reads from the clk side clear on the
+  // reset of both domains alone, so that no hclk register acts between their
+  // stages. Their outputs are masked instead, for the seven cycles of the
+  // clear and the two after it in which their stages still hold values
+  // sampled during the clear: CORE_READY reads zero and the acknowledge reads
+  // high, as if the stages had been cleared with the loop.
+  logic [3:0] clear_hold_q;
   logic       loop_clear;
+  logic       sync_mask;
 
   always_ff @(posedge hclk) begin
     if (both_reset) begin
-      clear_hold_q <= 3'd7;
-    end else if (clear_hold_q != 3'd0) begin
-      clear_hold_q <= clear_hold_q - 3'd1;
+      clear_hold_q <= 4'd9;
+    end else if (clear_hold_q != 4'd0) begin
+      clear_hold_q <= clear_hold_q - 4'd1;
     end
   end
 
-  assign loop_clear = both_reset | (clear_hold_q != 3'd0);
+  assign loop_clear = both_reset | (clear_hold_q > 4'd2);
+  assign sync_mask  = (clear_hold_q != 4'd0);
+
+  logic core_ready_sync;
 
   ses_sync u_core_ready_sync (
     .clk      (hclk),
-    .rst_n    (~loop_clear),
+    .rst_n    (~both_reset),
     .async_in (rst_n),
-    .sync_out (core_ready)
+    .sync_out (core_ready_sync)
   );
+
+  assign core_ready = core_ready_sync & ~sync_mask;
 
   always_ff @(posedge hclk) begin
     if (loop_clear) begin
@@ -338,14 +351,14 @@ module ses_ahb_regs
   logic [1:0] snapshot_ack_sync_q;
 
   always_ff @(posedge hclk) begin
-    if (loop_clear) begin
+    if (both_reset) begin
       snapshot_ack_sync_q <= 2'b11;
     end else begin
       snapshot_ack_sync_q <= {snapshot_ack_sync_q[0], snapshot_ack_q};
     end
   end
 
-  assign snapshot_ack_hclk = snapshot_ack_sync_q[1];
+  assign snapshot_ack_hclk = snapshot_ack_sync_q[1] | sync_mask;
 
   always_ff @(posedge hclk) begin
     if (loop_clear) begin

@@ -359,9 +359,12 @@ proc time_ahb_ports_on_clk {} {
 # within target_ps of the mean at both corners (a dry run of this procedure
 # on that final database moved all ten). The port registers are found as
 # sign-off counts them: the ends of the paths from those inputs and the
-# starts of the paths to those outputs (533 on that database). The round's
-# setup and hold repairs follow.
-proc rehang_skewed_port_registers {limit_ps target_ps reach_um} {
+# starts of the paths to those outputs (533 on that database). A leaf takes
+# at most per_leaf of them: in the sign-off run on the final database of
+# b3a076c (section 15) one west leaf took eleven, 32 to 58 um away, and the
+# clock pin slew of its registers reached 70.2 ps at TT against 60. The
+# round's setup and hold repairs follow.
+proc rehang_skewed_port_registers {limit_ps target_ps reach_um per_leaf} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [::clock_arrival::measure clk] name latencies means
@@ -436,6 +439,8 @@ proc rehang_skewed_port_registers {limit_ps target_ps reach_um} {
   }
   set moved 0
   set skewed 0
+  # Registers moved onto each leaf, by the leaf net's name
+  set added [dict create]
   dict for {pin_name values} $latency {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     if {![dict exists $port_cells $inst_name]} {
@@ -460,7 +465,8 @@ proc rehang_skewed_port_registers {limit_ps target_ps reach_um} {
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance && $net ne [$iterm getNet]} {
+      set full [expr {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $per_leaf}]
+      if {$distance < $best_distance && $net ne [$iterm getNet] && !$full} {
         set best $net
         set best_distance $distance
       }
@@ -473,6 +479,7 @@ proc rehang_skewed_port_registers {limit_ps target_ps reach_um} {
       $inst_name $off [[$iterm getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
     $iterm disconnect
     $iterm connect $best
+    dict incr added [$best getName]
     incr moved
   }
   puts "eco: $skewed port registers clocked over $limit_ps ps from the mean, $moved moved to another leaf"
@@ -501,7 +508,7 @@ proc eco_edits {} {
   set block [ord::get_db_block]
   rebalance_test_mux
   time_ahb_ports_on_clk
-  rehang_skewed_port_registers 40 35 60
+  rehang_skewed_port_registers 40 35 60 6
   repair_capture_setup
   set held 0
   foreach name $::eco_merged_nets {
