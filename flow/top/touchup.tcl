@@ -52,6 +52,11 @@ set clock_layers  {M4 M7}
 
 set hold_margin  15
 set setup_margin 25
+# On the build of b3a076c (runs/closure_pass.rst, section 15) no chain kept
+# 25 ps of setup at u_egress.link_credit_q (hold -7.7 ps here), which then
+# missed hold by 17.5 ps at FF in sign-off; a pin that misses hold outright
+# may give its setup down to this floor
+set setup_floor  10
 set chains {
   {HB1xp67_ASAP7_75t_R}
   {HB2xp67_ASAP7_75t_R}
@@ -180,7 +185,10 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
       set hold [expr {$hold_before + [get_property $end_pin slack_min] - $hold_0}]
       set setup [expr {$setup_before - ($setup_0 - [finite_slack [get_property $end_pin slack_max]])}]
       remove_chain $iterm $made
-      if {$setup < $setup_margin} {
+      # Below setup_margin, down to setup_floor, a chain is taken only for
+      # a pin that misses hold outright and that no shorter chain has
+      # brought to zero
+      if {$setup < $::setup_floor || ($setup < $setup_margin && $best_hold >= 0)} {
         break
       }
       if {$hold > $best_hold} {
@@ -197,8 +205,8 @@ proc delay_hold_endpoints {hold_margin setup_margin chains} {
       incr short
     }
     if {$chosen eq {}} {
-      puts [format "touchup: %s, hold %.1f ps, setup %.1f ps: no chain keeps %s ps of setup" \
-        $end_name $hold_before $setup_before $setup_margin]
+      puts [format "touchup: %s, hold %.1f ps, setup %.1f ps: no chain keeps %s ps of setup (%s ps for a miss)" \
+        $end_name $hold_before $setup_before $setup_margin $::setup_floor]
       continue
     }
     insert_chain $iterm $chosen touchup_hold_$mended
