@@ -191,7 +191,7 @@ throughput workload and BIST on all slices at once, with 3 mW counted for
 every active macro. Drop is linear in current, so the limit is 2.4% at the
 workload's power. It is shared as 0.6% in the slice and 1.8% in the top. In
 the whole sign-off runs of the builds that are handed off (run record
-"Closure pass on the 2:1 outline", section 14 for the slice and section 15
+"Closure pass on the 2:1 outline", section 14 for the slice and section 16
 for the top) the slice dropped 0.36%, and the top 1.64% of VDD and 1.52% of
 VSS, each within its share. These figures rest on
 the typical-only SRAM view and are estimates.
@@ -208,8 +208,8 @@ Scan is full except the TAP. The top has eight chains. Chain ``i`` runs from
 (1,1), (0,1), (0,2), (1,2), (1,3), (0,3) as (row, column), and leaves slice
 (0,3) at ``scan_out[i]`` (``flow/top/scan_stitch.tcl``). The final netlists
 of the builds that are handed off (the top's of run record "Closure pass
-on the 2:1 outline", section 15, the slice's of section 14) have chains of 12,886 to
-12,896 flops, with top segments of 1,342 to 1,344 flops and slice chains of
+on the 2:1 outline", section 16, the slice's of section 14) have chains of 12,887 to
+12,896 flops, with top segments of 1,343 to 1,344 flops and slice chains of
 1,443 or 1,444. A full load at 100 MHz therefore takes about 129 us.
 
 The values of the test pins in each mode are listed below.
@@ -300,5 +300,5 @@ figures that rest on them are estimates.
 The slice is signed off. The top is not signed off yet, and every open item
 stands in ``signoff/pending`` with its figure. ``scan_en`` reaches every
 ``scan_out`` within the 4 ns input and output budgets in shift, where the
-worst setup path has 122.8 ps to spare at SS (run record "Closure pass on
-the 2:1 outline", section 15).
+worst setup path has 227.5 ps to spare at SS (run record "Closure pass on
+the 2:1 outline", section 16).

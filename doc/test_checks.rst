@@ -183,17 +183,17 @@ length and inversion equal those of the chain file and no bit differs.
 
 The results on the final netlists of run record "Closure pass on the 2:1
 outline" (the slice of section 14, RTL of 612366d, flow of 2b3e204; the top
-of section 15, RTL of 79e7d5f, flow of b3a076c) are given below.
+of section 16, RTL of 7922875, flow of bad929a) are given below.
 
 ==========================  ===============================================
-Item                        Final netlists, sections 14 and 15
+Item                        Final netlists, sections 14 and 16
 ==========================  ===============================================
 slice chains                8 of 1,443 or 1,444 flops, no bit error,
                             scan-shift-slice PASS in 52 s (section 14)
-top chains                  12,886 to 12,896 flops (top segments of 1,342
-                            to 1,344 and 8 slice chains), max/min 1.0008,
+top chains                  12,887 to 12,896 flops (top segments of 1,343
+                            to 1,344 and 8 slice chains), max/min 1.0007,
                             no chain inverts, no bit error
-verdict                     scan-shift-top PASS in 227 s (section 15;
+verdict                     scan-shift-top PASS in 203 s (section 16;
                             26,432 shift cycles, 512 pattern bits a chain)
 ==========================  ===============================================
 
@@ -329,7 +329,8 @@ On the final netlists of the build of run record "Closure pass on the 2:1
 outline", section 14, the run gave MBIST_STATUS 0x0000000000001 (DONE alone) after 5,308 core
 cycles from START to DONE, and mbist-gate passed in 377 s with the build. On
 the final top netlist of section 15 with the slice's of section 14 it gave
-the same 5,308 cycles and passed in 354 s.
+the same 5,308 cycles and passed in 354 s, and on that of section 16 it
+gave the same 5,308 cycles and passed in 355 s.
 
 The earlier results are given below. The routed netlists did not exist then,
 so the run was made on the placed ones.
@@ -438,7 +439,9 @@ netlists of both levels of run record "Closure pass on the 2:1 outline",
 section 14, it passed with 25,591 samples, none unknown, in 319 s. On the
 RTL of 79e7d5f reset-x passed with 25,591 samples, none unknown, in 70 s,
 and reset-x-gate, on the final top netlist of section 15 with the slice's of
-section 14, with 25,591 samples, none unknown, in 381 s.
+section 14, with 25,591 samples, none unknown, in 381 s. On the RTL of
+7922875 reset-x passed in 46 s, and reset-x-gate, on the final top netlist
+of section 16, with 25,591 samples, none unknown, in 322 s.
 reset-x-gate-bad leaves the data input of the egress link register of the
 top netlist floating; the run then fails with 5,162 of 25,591 samples
 unknown, as it must.

@@ -640,3 +640,23 @@ each run that decided something is in the file named in the last column.
      - 29 markers on M6 at slice (0,2)'s east edge (routing); drc passes
      - 7,635
      - closure_pass.rst
+   * - slice, whole sign-off run again on the RTL and bench of 7922875 (the slice's netlist and layout of section 14, unchanged)
+     - ses_slice
+     - whole sign-off run (SIGNOFF PASS)
+     - +0.20 (func SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (routing and drc pass)
+     - 8,958
+     - closure_pass.rst
+   * - top, snapshot clear's synchronizers cleared on the reset of both domains, rebuilt from synthesis (RTL of 7922875, flow of bad929a)
+     - ses_top
+     - whole sign-off run (SIGNOFF OPEN, with crossings' stale pending row taken off: routing, slack, clocks, electrical, record)
+     - +4.2 (func SS); shift +227.5
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 8 markers at slices (0,2) and (0,1), east edges (routing); drc passes
+     - 7,564
+     - closure_pass.rst

@@ -11,7 +11,7 @@ IEEE 1149.1 TAP.
 
 ![Routed top](runs/ses_top_route.png)
 
-The routed top of section 15 of `runs/closure_pass.rst` (RTL of 79e7d5f, flow of b3a076c), coloured by unit: ingest and router green, egress orange, the
+The routed top of section 16 of `runs/closure_pass.rst` (RTL of 7922875), coloured by unit: ingest and router green, egress orange, the
 eight slices dark grey, fill light grey. The routed slice is in
 `runs/ses_slice_route.png` (presorter blue, merger red, run table purple, queue
 and ingest green, seal monitor yellow, egress orange, banks dark grey).
@@ -19,23 +19,22 @@ and ingest green, seal monitor yellow, egress orange, banks dark grey).
 ## Status
 
 The design is not signed off. Every miss stands in `signoff/pending` with its
-best figure. The top was built again from synthesis on the RTL of 79e7d5f with
-the flow of b3a076c (`runs/closure_pass.rst`, section 15); the slice's RTL and
-netlist did not change, so its layout is that of section 14 (RTL of 612366d,
-flow of 2b3e204). Every figure below that names no other commit comes from
-these builds. The slice is signed off: its whole `signoff run --record`,
-repeated on the RTL and bench of 79e7d5f, gave SIGNOFF PASS, and its figures
-are in `runs/signoff.csv`. The top's whole sign-off run gave SIGNOFF FAIL with
-24 checks passing, among them drc, lvs, ir, equiv, gatesim and mutants: the
-crossings check fails at two synchronizers whose second stage the mend of
-fault C8 also clears; setup misses by 53.3 ps at SS into an egress output
-register; output setup in capture misses by 13.8 ps at nine AHB read data
-pins; hold misses by 17.5 ps at egress_credit; 22 pins miss the slew limit;
-17 clock pins miss the clock slew limit at TT; port skew misses by 0.7 ps in
-capture at SS; and routing finds 29 markers at slice (0,2)'s east edge. The
-shift mode's output setup miss from `scan_en` to `scan_out` and the two shorts
-of section 14 are gone. Earlier builds and their runs (sections 1 to 14) are
-kept in the record. The layout picture is that of section 15.
+best figure. The top was built again from synthesis on the RTL of 7922875
+with the flow of bad929a (`runs/closure_pass.rst`, section 16); the
+slice's RTL and netlist did not change, so its layout is that of section 14
+(RTL of 612366d, flow of 2b3e204). Every figure below that names no other
+commit comes from these builds. The slice is signed off: its whole
+`signoff run`, repeated on the RTL and bench of 7922875, gave SIGNOFF PASS
+(29 checks), and its figures are in `runs/signoff.csv`. The top's whole
+sign-off run, repeated once the stale pending row of section 15's crossings
+failure was taken off, gave SIGNOFF OPEN with 25 checks passing, among them
+drc, lvs, ir, equiv, gatesim, mutants and now the 18 crossings. Setup passes
+in every mode (+4.2 ps at SS). Open: hold misses by 6.7 ps at FF at
+`egress_credit` (one endpoint); 17 pins miss the slew limit at SS; port
+skew misses by 2.5 ps in capture at FF (20 AHB registers); and routing
+finds 8 markers at the east edges of slices (0,2) and (0,1). Earlier builds
+and their runs (sections 1 to 15) are kept in the record. The layout
+picture is that of section 16.
 
 RTL freeze: the RTL was frozen at commit c981203. Changes since then, each
 with its reason: the register stage at the bank pins (e082ae9), for the
@@ -57,10 +56,13 @@ ingest ready register's setup miss of section 13; and the reset of both
 domains seen on the `rst_n` pin in the AHB registers, with the snapshot
 clear held seven `hclk` cycles, and the BIST claim on the port reset
 (79e7d5f), for the faults C8 and C9 of the design review, section 5, each
-with a bench run that fails on the RTL before it.
+with a bench run that fails on the RTL before it; and the two synchronizers
+that the snapshot clear held cleared on the reset of both domains alone,
+their outputs masked through the clear (7922875), for the crossings check.
 The first two were reviewed (design review, sections 3 and 4); those of
-612366d and 79e7d5f answer the faults of its section 5; the others were run
-through the top's bench, mutants and coverage, not reviewed.
+612366d and 79e7d5f answer the faults of its section 5, and 7922875 keeps
+the values of 79e7d5f cycle for cycle; the others were run through the
+top's bench, mutants and coverage, not reviewed.
 
 Closed:
 
@@ -86,53 +88,52 @@ Closed:
   the RTL before the mend
 - SDC of both levels in the modes func, shift, capture and mbist
 - slice, whole `signoff run --record` of section 14, repeated on the RTL and
-  bench of 79e7d5f (section 15): SIGNOFF PASS in func,
+  bench of 7922875 (section 16): SIGNOFF PASS in func,
   shift (with `scan_en` timed), capture and mbist at SS, TT and FF; setup
   +0.20 ps, hold +5.0 ps, clock pin slew 38.8 ps, static drop 0.36% (an
   estimate), power 55.2 mW
 - own checks on the final netlists and databases (slice of section 14, top
-  of section 15): scan shift through every chain (slice 8 of 1,443 or 1,444
-  flops, top 12,886 to 12,896), netlist MBIST (5,308 cycles), four-state
+  of section 16): scan shift through every chain (slice 8 of 1,443 or 1,444
+  flops, top 12,887 to 12,896), netlist MBIST (5,308 cycles), four-state
   reset of the RTL and of both netlists, SLVT share (0.00%), utilization
-  (54.97% at 1.99:1, channels within 12 um) and stitching wirelength (slice
-  3.87%, top 3.90%) pass
+  (54.93% at 1.99:1, channels within 12 um) and stitching wirelength (slice
+  3.87%, top 3.99%) pass
 - the slice's repair round on the routed database is the flow's stage ahead
   of the final one, and routes the whole slice again on its guides
 - scan: eight chains in each slice and eight top chains with lockup latches;
   chain files generated from each level's netlist (`make scan-chains`)
-- top of section 15, whole sign-off run: drc, lvs, macros, grid, power, ir
-  (VDD 1.64%, VSS 1.52%), equiv, rtl, gatesim, bench, coverage and mutants
-  pass, among others; shift setup +122.8 ps at SS, with `scan_en` reaching
-  slice (0,3) through a buffer of its own
+- top of section 16, whole sign-off run: drc, lvs, macros, grid, power, ir
+  (VDD 1.64%, VSS 1.52%), equiv, rtl, gatesim, bench, coverage, mutants and
+  the 18 crossings pass, among others; setup passes in every mode (+4.2 ps
+  at SS, shift +227.5 ps), and every clock pin slew passes
 - hand-off views by `make handoff`; `make signoff` runs every level and own
   check and fails at the end naming the parts that failed
 
 Open:
 
-- flat timing fails on the final netlists of 44f7f06 (section 7): setup
-  -687.4 ps, hold -72.3 ps; flat timing and the power compare were not run
-  on the netlists of sections 14 and 15
-- top of section 15, whole sign-off run: SIGNOFF FAIL. Crossings: the
-  seven-cycle hold of the snapshot clear (fault C8's mend) also clears stage
-  2 of `u_core_ready_sync` and of the snapshot acknowledge synchronizer; the
-  mend (synchronizers cleared on `both_reset` alone, the hold on their
-  outputs) needs a new layout. Setup -53.3 ps at SS in func and mbist
-  (the port reset into `u_egress.out_run_end_q`), -22.2 ps in capture;
-  output setup -13.8 ps in capture (nine `ahb_hrdata` pins) and -1.5 ps in
-  func (`egress_key[20]`); hold -17.5 ps at FF at egress_credit; 22 slew
-  misses at SS (worst 442.8 ps); clock pin slew 70.2 ps at TT at 17 port
-  registers that the repair round moved to another leaf; port skew 46.1 ps
-  against 45.45 in capture at SS; no record row
-- routing on the top of section 15: 29 markers on M6 and V6 at slice
-  (0,2)'s east edge (three wire buffers' nets down the gap); drc passes on
-  the GDS. `flow/top/mend_route.tcl` routes a touchup stage's marker nets
-  again with M6 blocked in the gaps; tried on this build at b3a076c's
-  touchup database, outside the build, it ended at 28 markers with two
-  shorts, and is not part of the flow
+- flat timing fails on the final netlists of section 16 (`make
+  flat-timing`): setup -122.0 ps in func and -136.3 ps in capture at SS
+  (ingest input and AHB snapshot registers), hold -61.4 ps at FF (709
+  endpoints, slice (1,0)'s ingest fed from the top); the power compare was
+  not run on the netlists of sections 14 to 16
+- top of section 16, whole sign-off run: SIGNOFF OPEN (25 checks pass). Hold
+  -6.7 ps at FF, -5.7 ps at TT and -1.4 ps at SS at `egress_credit` into
+  `u_egress.link_credit_q` (one endpoint, +46.1 ps of setup at SS); 17
+  slew misses at SS (worst 509.4 ps, on wire buffers' nets of about 150 um
+  across the slices and inverters' nets from the west strip); port skew
+  48.0 ps against 45.45 in capture at FF (20 AHB registers behind the test
+  clock mux); no record row
+- routing on the top of section 16: 8 markers, net4572 on M6 at slice
+  (0,2)'s east edge and a short of net421 (a tie cell to a slice input) at
+  slice (0,1)'s east edge; drc and lvs pass on the GDS.
+  `flow/top/mend_route.tcl` routes such nets again; both trials, outside
+  the build, ended worse (28 markers on section 15's touchup database with
+  M6 blocked in the gaps; 9 markers, 7 of them shorts, on section 16's
+  released database), and it is not part of the flow
 - four-state reset simulation of the RTL runs on Yosys's elaboration,
   because Icarus does not read three constructs of the RTL
   (`doc/test_checks.rst`); the netlist run reads the netlists directly
-- CI took 1,461 s on the last landed run, against an aim of 20 minutes
+- CI took 1,403 s on the last landed run, against an aim of 20 minutes
 
 ## Targets and results
 
@@ -145,7 +146,7 @@ are estimates.
 |---|---|---|---|
 | Throughput, uniform hashing | at least 3.0 tags per cycle | 3.268 | bench workload, e082ae9 |
 | Seal time (bank time) | at most 320 cycles | 279 (uniform), 294 (ordered keys, one slice) | bench workload and keys, bb2423f |
-| MBIST, all 48 macros, through the TAP | at most 30,000 core cycles | 5,313 (RTL); 5,308 (final netlists of both levels) | bench tap_mbist, 81e7fa7; `make mbist-gate`, section 15 |
+| MBIST, all 48 macros, through the TAP | at most 30,000 core cycles | 5,313 (RTL); 5,308 (final netlists of both levels) | bench tap_mbist, 81e7fa7; `make mbist-gate`, section 16 |
 | Slice placed WNS / TNS | within 5% of 909 ps (-45 ps) | -6.1 ps / -72 ps | `runs/slice_place.rst`, 76b62d8 |
 | Slice after the clock tree, setup / hold | met | -141.6 ps (scan_out under the functional budget, flow only) / -25.7 ps at FF | `runs/slice_cts.rst`, 46d78ee |
 | Top placed WNS / TNS | within 5% of 909 ps (-45 ps) | -233.2 ps / -8.45 ns | `runs/top_route.rst`, fd11674 |
@@ -153,22 +154,22 @@ are estimates.
 | Slice global route overflow | none | 0 | `runs/outline_pass.rst`, 5163087 |
 | Slice detailed route markers | none | 0 after six passes; routing, drc and lvs find nothing | `runs/outline_pass.rst`, 5163087 |
 | Top global route overflow | none | 0 (fifty iterations, on the slice's tenth-run views) | `runs/closure_pass.rst`, section 5, b12b83e |
-| Top detailed route violations | none | 29 markers in sign-off's routing check (M6 and V6 at slice (0,2)'s east edge); the drc deck finds none | `runs/closure_pass.rst`, section 15 |
-| Stitching wirelength | at most 5% | 3.87% slice (section 14), 3.90% top (section 15), routed wire of the final databases | `make scan-wirelength`, section 15 |
+| Top detailed route violations | none | 8 markers in sign-off's routing check (M6 at slice (0,2)'s east edge, a short at slice (0,1)'s east edge); the drc deck finds none | `runs/closure_pass.rst`, section 16 |
+| Stitching wirelength | at most 5% | 3.87% slice (section 14), 3.99% top (section 16), routed wire of the final databases | `make scan-wirelength`, section 16 |
 | BIST against workload power | the greater one known | workload 451 mW, BIST 344 mW (placed netlists, estimate); not measured on the routed netlists of c981203 (tool error) | `doc/physical_checks.rst` |
 | Slice cells | planned 24,000, limit 48,000 | 42,218 after synthesis (37,830 logic cells); routed cell area 8,912.7 um2 | `runs/eco_pass.rst`, eighth run |
 | Top own cells | planned 15,000, limit 30,000 | 48,735 after routing (fill, taps and decap left out) | `runs/top_route.rst` |
 | SLVT share | at most 32% of cells | 0% (both levels, routed) | `doc/physical_checks.rst` |
 | Scan chains, slice | 8, lengths within 2% | 8 of 1,443 or 1,444 flops (0.07%); shift simulation passes on the final netlist | `runs/closure_pass.rst`, section 14; `doc/test_checks.rst` |
-| Scan chains, top | 8, lengths within 2% | 12,886 to 12,896 flops (0.08%); shift simulation passes on the final netlists (26,432 cycles, no bit error) | `runs/closure_pass.rst`, section 15; `doc/test_checks.rst` |
+| Scan chains, top | 8, lengths within 2% | 12,887 to 12,896 flops (0.07%); shift simulation passes on the final netlists (26,432 cycles, no bit error) | `runs/closure_pass.rst`, section 16; `doc/test_checks.rst` |
 | Outline | 2:1 (1.9 to 2.1), at most 212,000 um2, 54% | 646.272 x 324.0 um, 1.995:1, 209,392 um2; 54.1% of the core on the areas of c981203 | top floorplan stage, 5163087; specification, section 7.1 |
 | Channels between slices | at most 12 um | 4.32 um vertical, 11.88 um between rows | top floorplan stage, 5163087 |
 | Macro-free band in the slice | at least 30 um | 61.2 um | `make check-floorplan`, 5163087 |
 | Slice routed setup / hold | met | +0.20 ps at SS / +5.0 ps at FF, every mode (`scan_en` timed in shift) | `runs/closure_pass.rst`, section 14 |
-| Top routed setup / hold | met | -53.3 ps at SS in func and mbist (4 endpoints), -22.2 ps in capture, -13.8 ps output setup in capture, shift +122.8 ps / -17.5 ps at FF (1 endpoint, egress_credit); clock pin slew 70.2 ps at TT (17 pins), port skew 46.1 ps (capture SS only) | `runs/closure_pass.rst`, section 15 |
+| Top routed setup / hold | met | +4.2 ps at SS in func, capture and mbist, shift +227.5 ps / -6.7 ps at FF (1 endpoint, egress_credit); port skew 48.0 ps (capture FF only) | `runs/closure_pass.rst`, section 16 |
 | Slice slew | at most 320 ps | no pin over | `runs/eco_pass.rst`, seventh and eighth runs |
-| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (section 14); top VDD 1.64%, VSS 1.52% (section 15); estimates | `runs/closure_pass.rst`, sections 14 and 15 |
-| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS; top: whole run SIGNOFF FAIL, 24 pass; crossings fails; routing, slack, clocks, electrical and record open | `runs/closure_pass.rst`, section 15 |
+| Static IR drop | 0.6% slice, 1.8% top | slice 0.36% (section 14); top VDD 1.64%, VSS 1.52% (section 16); estimates | `runs/closure_pass.rst`, sections 14 and 16 |
+| Sign-off in four modes | SIGNOFF PASS | slice: SIGNOFF PASS; top: whole run SIGNOFF OPEN, 25 pass; routing, slack, clocks, electrical and record open | `runs/closure_pass.rst`, section 16 |
 
 ## Build and test
 
@@ -253,7 +254,7 @@ the sign-off command `signoff`, which is the project's sign-off.
 | `model/` | reference model and queue model |
 | `doc/` | specification, interface, design review |
 | `constraints/` | SDC of each level in the modes func, shift, capture and mbist |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules; `flow/top/mend_route.tcl` is a trial stage outside the build (it runs on the touchup database of b3a076c: `TOP_BUILD=build/ses_top openroad -exit flow/top/mend_route.tcl`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules; `flow/top/mend_route.tcl` is a trial stage outside the build (its header gives the two ways it was run, on section 15's touchup database of b3a076c and on section 16's released database of bad929a) |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `designs/` | design files read by the sign-off command |
 | `scripts/` | the project's own checks and generators |
